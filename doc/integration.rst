@@ -1,0 +1,453 @@
+======================================================
+Umangite-DDU decimal64 divide unit: integration notes
+======================================================
+
+The divide unit ``ddu`` is one flat hard macro in ASAP7, 221.94 x 147.96 um,
+with its signal pins on the south and west edges and its supply pins on M7.
+The processor carries eight instances, one for each four-core cluster. Each
+instance takes its clock from the spine leaf that also serves the load-store
+unit and the fabric stop. The ports and registers are specified in the
+interface specification, and the design in the specification.
+
+Every figure below comes from run ``full-3``, whose final database is the flow
+variant ``full3-eco``, or in section 8 from the revision B dry run on that
+database. Each table names its source. The block is not
+signed off. Sign-off of ``full3-eco`` ends SIGNOFF OPEN with one class open,
+the clock-pin slew at the typical corner (117 ps on 17 pins of one branch of
+the register-file clock gate's tree, against 60 ps). The figures are to be
+taken again from the next run of the flow.
+
+
+1. Sources and views
+====================
+
+1.1 Run
+-------
+
+The run that the figures come from is described below.
+
+===================  ==============================================================
+Item                 Value
+===================  ==============================================================
+Run                  ``full-3``
+RTL                  commit ``4e79fd8``, revision A with the taps that revision B
+                     needs
+Flow                 commit ``b48f22a``, with the ECO stage of commit ``996938b``
+Final database       flow variant ``full3-eco``
+Sign-off             ``signoff run`` on ``full3-eco`` with the sources of commit
+                     ``accd65d``, recorded by commit ``f58c98a``, SIGNOFF OPEN
+                     with 27 checks passed
+Layout checks        no router marker, no DRC error in 69 of the die's 345
+                     windows drawn at random, LVS clean
+Corners              SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, the kit's
+                     libraries
+Parasitics           one extraction of the routed database, used at every corner
+===================  ==============================================================
+
+The RTL of commit ``accd65d`` differs from that of ``4e79fd8`` only in an
+explicit part-select with the same logic.
+
+1.2 Views
+---------
+
+``make views`` writes the hand-off views of the final database, as listed
+below.
+
+==============  ====================  ===============================================
+View            File                  Content
+==============  ====================  ===============================================
+Layout          ``ddu.gds``           final layout, filler cells included
+Abstract        ``ddu.lef``           pins and blockages, occupied layers bloated
+Netlist         ``ddu.v``             without tap and filler cells
+Parasitics      ``ddu.spef``          the flow's extraction of the final database
+Constraints     ``ddu_func.sdc``      functional mode
+Timing models   ``ddu_slow.lib``,     one model at SS and one at FF
+                ``ddu_fast.lib``
+==============  ====================  ===============================================
+
+No views have been written from ``full3-eco`` yet. The figures in these notes
+are taken from the database and from the sign-off reports, not from views.
+The views have known limits, which are listed below.
+
+- The timing models have no arcs for the AXI4-Lite ports, because
+  ``lite_clk`` is generated inside the block.
+- The models start at the ``clk`` pin with a 20 ps edge, without the
+  constraints' driving cell.
+- There is no model at TT, and the constraints of the shift mode are not among
+  the views.
+- The constraints read the sign-off tool's helper to count the port budgets
+  from the mean clock arrival, so they cannot be read without that tool.
+- The scan chain order is written by the flow into the final variant's results
+  (``scan_chains.txt``) and is not copied with the views.
+
+
+2. Clocks
+=========
+
+2.1 Clock pin
+-------------
+
+``clk`` is the only clock input. It sits on M5 on the south edge at
+x = 144.3 um. Inside the block it drives two SLVT clock buffers, the divider
+flip-flop and the clock multiplexer of the clock entry, which makes
+``lite_clk``. The load that the pin puts on the spine leaf is listed below. It
+holds the pins and the wire of the ``clk`` net, the larger of the rise and
+fall figures, without the 8 fF port load of the constraints. It was measured
+on ``full3-eco`` (run ``full-3``) by the flow's clock figures script
+(section 2.2).
+
+========  ==========
+Corner    Load (fF)
+========  ==========
+SS        14.1
+TT        14.6
+FF        15.3
+========  ==========
+
+2.2 Insertion delay and skew
+----------------------------
+
+Insertion delay is the arrival of the rising edge at the clock pins of the
+sinks, measured from the ``clk`` pin. Sinks are the flip-flops, the latches
+and the SRAM clock pins. Clock gates and the divider flip-flop are not sinks,
+and the spare flip-flops, whose clock pins are tied, are left out. The
+driving cell's delay at the pin belongs to the spine leaf and is not counted,
+but its output slew is. Skew is the latest less the earliest arrival. The
+plain figures are without OCV derates, and the derated ones take the 5% early
+and late derates of the constraints.
+
+The figures below were measured on ``full3-eco`` (run ``full-3``) by
+``flow/clock_figures.tcl``, one corner per session with that corner's
+libraries and the sign-off extraction, in functional mode. They are
+regenerated by running the script once for each corner on the final database
+and its sign-off extraction. At SS they equal those of the clock check.
+
+=======  ============  =====  ========  =======  =======  ======  =============  =============
+Corner   Clock         Sinks  Earliest  Mean     Latest   Skew    Earliest,      Latest,
+                                                                  derated        derated
+=======  ============  =====  ========  =======  =======  ======  =============  =============
+SS       ``core_clk``  4651   243.1     260.0    306.2    63.1    217.9          321.5
+SS       ``lite_clk``  162    343.7     361.5    397.6    53.9    312.6          417.5
+TT       ``core_clk``  4651   186.5     200.0    243.7    57.2    167.6          255.9
+TT       ``lite_clk``  162    250.6     267.3    300.9    50.3    228.6          315.9
+FF       ``core_clk``  4651   156.8     169.6    213.2    56.5    141.4          223.9
+FF       ``lite_clk``  162    201.1     217.5    250.0    48.9    183.5          262.5
+=======  ============  =====  ========  =======  =======  ======  =============  =============
+
+All times are in ps. The limits are 350 ps on ``core_clk``, 420 ps on
+``lite_clk`` and 80 ps of skew, at SS without derates, so the margins are
+43.8 ps, 22.4 ps and 16.9 ps (skew of ``core_clk``). The specification,
+section 16, asks for 20 ps below each limit, because revision B adds a sink.
+The skew of ``core_clk`` misses this by 3.1 ps.
+
+2.3 Reference arrivals and the spine leaf
+-----------------------------------------
+
+The port budgets of section 4 count from the mean clock arrival at the
+registers. The constraints take it at the register nearest the mean, and the
+arrivals of those registers at each corner are listed below, from sign-off's
+timing of ``full3-eco`` (run ``full-3``).
+
+=======  ============  ============  ====================
+Corner   ``core_clk``  ``lite_clk``  ``lite_clk`` later
+                                     by
+=======  ============  ============  ====================
+SS       253.1         352.4         99.3
+TT       194.8         261.6         66.8
+FF       165.4         213.3         47.9
+=======  ============  ============  ====================
+
+All times are in ps from the ``clk`` pin. The port budgets hold as stated when
+the fabric stop's registers that face the block are clocked at the
+``core_clk`` arrival of the same corner. A clock that reaches the fabric stop
+earlier takes the difference from the hold margin of the block's inputs and
+from the setup margin of its outputs. A later clock takes it from the setup
+margin of the inputs and the hold margin of the outputs. The margins are
+those of section 4.
+
+2.4 Divided clock at the boundary
+---------------------------------
+
+``lite_clk`` is not a port. The fabric stop runs its AXI4-Lite master on
+``clk`` and follows ``lite_phase`` (section 3). The AXI4-Lite budgets count
+from ``lite_clk``'s reference arrival, which lies after ``core_clk``'s by the
+last column of the table in section 2.3. A master clocked at the ``core_clk``
+arrival therefore launches that much earlier than the budgets assume. This is
+taken from the hold margin of the AXI4-Lite inputs, whose worst hold slack at
+FF is 22.7 ps with a minimum input delay of 0. The master's outputs must
+therefore not change at the block's pins within 25.2 ps (47.9 less 22.7 ps)
+of its own clock edge at FF. The block's AXI4-Lite outputs gain the same
+amount on hold and lose it on setup, where their worst slack is 1,294.9 ps at
+SS.
+
+2.5 Scan clock
+--------------
+
+In shift mode ``scan_clk`` enters on ``clk`` at 100 MHz and reaches every
+chained register through the same tree, with the clock multiplexer feeding
+``clk`` to the ``lite_clk`` branch. Its insertion delay and skew are not
+specified, and ``scan_clk`` is asynchronous to the functional clocks. The
+mean arrival at the registers that sign-off reports for ``full3-eco`` is
+253.5 ps at SS, 195.0 ps at TT and 165.5 ps at FF. The clock figures script
+measures the functional mode only.
+
+
+3. Phase output
+===============
+
+``lite_phase`` is driven by the ``core_clk`` flip-flop ``lite_tick`` in the
+clock entry. It is high in the core cycles that end with a rising edge of
+``lite_clk`` and low during a core reset. It is timed as an output of the
+fabric stop's group, with 600 ps, and its slack is given in section 4. The
+master must take the phase again after every core reset, because ``lite_clk``
+stops during a core reset and restarts in a fixed phase. The phase rules and
+the edges after a reset are given in the interface specification, sections 2
+and 9.1.
+
+
+4. Port budgets
+===============
+
+The budgets below are the external delays of the specification, section 13.1,
+counted from the reference arrivals of section 2.3. Every input is driven by a
+``BUFx4_ASAP7_75t_R``, every port is loaded with 8 fF and the minimum external
+delay is 0. The slacks are the block's worst margins beyond
+each budget in functional mode, setup at SS and hold at FF, from sign-off's
+timing of ``full3-eco`` (run ``full-3``).
+
+========================================  ============  ===  ==========  ==========  =========
+Ports                                     Clock         Dir  External    Setup       Hold
+                                                             (ps)        slack, SS   slack, FF
+========================================  ============  ===  ==========  ==========  =========
+``fill_valid``, ``fill_data``             ``core_clk``  in   550         153.2       22.0
+``drain_ready``                           ``core_clk``  in   550         297.8       22.1
+``fill_ready``, ``drain_valid``,          ``core_clk``  out  600         349.9       46.6
+``drain_data``
+``lite_phase``                            ``core_clk``  out  600         382.0       92.3
+``irq``                                   ``core_clk``  out  500         474.0       103.1
+AXI4-Lite inputs                          ``lite_clk``  in   1,100       844.3       22.7
+AXI4-Lite outputs                         ``lite_clk``  out  1,000       1,294.9     42.7
+``scan_en``, ``scan_in``                  ``core_clk``  in   550         379.3       13.5
+``scan_out``                              ``core_clk``  out  600         252.9       75.6
+========================================  ============  ===  ==========  ==========  =========
+
+``rst_n`` and ``s_axil_aresetn`` are asynchronous. Each reaches only the clear
+of its reset synchronizer, within 1,250 ps and 2,500 ps, and the paths meet
+these bounds with 1,121.9 ps and 2,440.6 ps to spare at SS. ``test_mode`` is
+static and has no delay. The registers on port paths lie within 16.6 ps
+(``core_clk``) and 17.2 ps (``lite_clk``) of the mean arrival at SS.
+
+
+5. Resets
+=========
+
+Each functional domain has its own reset, asserted asynchronously at its port
+and released through a two-stage synchronizer in its own domain. ``clk`` must
+run while either reset is asserted. What a reset of each domain alone does at
+the ports is summarized below. The edges and the full outcome are given in the
+interface specification, sections 9.1 to 9.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - Reset
+     - While asserted
+     - Kept
+     - After the release
+   * - ``rst_n`` alone (core domain)
+     - ``fill_ready``, ``drain_valid``, ``irq`` and ``lite_phase`` are low,
+       the AXI4-Lite handshake outputs are low and ``lite_clk`` stops. Divides
+       in flight and results not yet drained are lost, and FLAGS, IRQ_STATUS
+       and STATUS are cleared.
+     - CONTROL, BATCH_LENGTH, ROUNDING_MODE, IRQ_ENABLE, TABLE_HOLD and the
+       tables. An AXI4-Lite transfer accepted before the reset.
+     - The accepted transfer is answered. The master takes the phase again
+       from ``lite_phase``, and the fill starts again at half 0.
+   * - ``s_axil_aresetn`` alone (lite domain)
+     - The AXI4-Lite handshake outputs are low and accepted transfers are
+       dropped without a response. ``fill_ready`` is low. The datapath and
+       the drain go on.
+     - FLAGS, IRQ_STATUS, STATUS and the tables. A half being filled keeps
+       its length and mode.
+     - The control registers hold their reset values, so CONTROL.ENABLE must
+       be written again before a new half starts.
+
+At power-up both resets are held low together for at least 4 core cycles with
+``clk`` running and ``test_mode`` and ``scan_en`` at 0. ``s_axil_aresetn`` is
+released with ``rst_n`` or later, never earlier, because the lite registers
+take their reset on ``lite_clk`` edges, which run only once the core reset has
+ended. In test mode the synchronized resets are held inactive.
+
+
+6. Power
+========
+
+6.1 Supply pins and grid
+------------------------
+
+The block's supply pins are its M7 straps, where the processor's grid lands
+from above. There are 20 VDD and 20 VSS straps, each 0.544 um wide and running
+from y = 2.151 um to 145.809 um. The VSS straps lie at x = 3.780 + 10.8 k um
+and the VDD straps at x = 6.484 + 10.8 k um, for k from 0 to 19, as read from
+the ``full3-eco`` database. The grid, as the flow's grid script builds it, is
+listed below.
+
+=======  ===================================  ==========  ==========  ==========
+Layer    Use                                  Width (um)  Pitch (um)  Direction
+=======  ===================================  ==========  ==========  ==========
+M1       followpins on the cell rows          0.018       0.54        rows
+M2       rails over the followpins            0.018       0.54        rows
+M5       core straps                          0.120       5.4         vertical
+M6       core straps                          0.288       5.4         horizontal
+M7       core straps and supply pins          0.544       10.8        vertical
+M5       straps over each SRAM macro          0.120       2.16        vertical
+M6       straps over each SRAM macro          0.288       4.32        horizontal
+=======  ===================================  ==========  ==========  ==========
+
+Signals are routed on M2 to M7, with M1 used for pin access only. No wire or
+strap of the block lies on M8 or M9.
+
+6.2 Static IR drop
+------------------
+
+Static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV at
+TT. The block is one level and takes the whole 2.5%, so drops in the
+processor's grid above the M7 straps add to the figures below. The check
+assumes 2.0 mW for each of the twelve 256x64 macros and 1.0 mW for each of
+the three smaller ones, 27.0 mW in all, together with the logic power at the
+activity of the bench's sustained workload. The results of sign-off on
+``full3-eco`` (run ``full-3``) at TT are listed below.
+
+=====================================  ==========================
+Figure                                 Value
+=====================================  ==========================
+Worst drop, VDD                        6.77 mV (0.97%)
+Worst drop, VSS                        5.17 mV (0.74%)
+Power in the check                     80.5 mW
+Of which on the macros                 61.2 mW
+=====================================  ==========================
+
+The 61.2 mW on the macros are the assumed 27.0 mW together with 34.2 mW that
+the macros' typical-only views give at the workload's activity, so the check
+carries more macro current than the assumption alone.
+
+
+7. Scan
+=======
+
+Scan has two signed-off modes. In functional mode ``test_mode`` and
+``scan_en`` are held at 0. In shift mode both are held at 1 and ``clk``
+carries ``scan_clk`` at 100 MHz. Test mode makes the clock multiplexer feed
+``clk`` to the ``lite_clk`` branch, holds the synchronized resets inactive and
+turns off the asynchronous clear of the AXI4-Lite handshake flip-flops.
+Capture is not a signed-off mode.
+
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flip-flops
+have an inverted output only, so each flip-flop stage inverts, while the
+lockup latches do not. The reset synchronizers, the five AXI4-Lite handshake
+flip-flops and the spare flip-flops are not in a chain. The chains of
+``full3-eco`` (run ``full-3``) are listed below, as counted from the flow's
+chain list.
+
+=================  ===========  ==============
+Chains             Flip-flops   Lockup latches
+                   each         each
+=================  ===========  ==============
+0, 1, 3 to 8       299          0
+2                  298          0
+9 to 12            299          2
+13 to 15           299          0
+=================  ===========  ==============
+
+The chains hold 4,783 flip-flops and 8 lockup latches. A lockup latch sits
+where a chain passes between the ``core_clk`` and ``lite_clk`` registers. A
+full shift takes 299 cycles, 2.99 us at 100 MHz. The scan shift simulation
+flushed all 16 chains of the final netlist of ``full3-eco``. In shift mode
+every port has 3.0 ns for inputs and outputs. There the worst ``scan_in``
+slack is 6,678.8 ps for setup at SS and 14.5 ps for hold at FF, and the worst
+``scan_out`` slack 6,603.4 ps and 74.6 ps, from sign-off's timing of
+``full3-eco``.
+
+
+8. Revision B
+=============
+
+Revision B is a metal-only respin of revision A. Its differences at the
+boundary are listed below, as planned and as found by the dry run
+``revb-dry-1`` on ``full3-eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Ports, pins, outline, supply pins
+     - as in these notes
+     - unchanged
+   * - ROUNDING_MODE code 100
+     - reserved, invalid operation and the default NaN
+     - round half down
+   * - FLAGS bit 5 (CLAMPED)
+     - reads 0
+     - sticky flag, write-one-to-clear
+   * - Chain of ``scan_in[9]``
+     - 299 flip-flops
+     - 300 flip-flops, the flag added
+   * - Clock tree
+     - as in section 2
+     - one more sink on an ungated ``core_clk`` leaf, no cell changed
+   * - Spare cells used
+     - none
+     - 4 gates and 1 flip-flop of the 30 gates and 1 flip-flop allowed
+
+Revision A holds 35 spare groups with 1,456 spare cells, 91 of each of eight
+types in LVT and in SLVT, and a tie cell in each group. They take 205.9 um2,
+2.37% of the cell area, and all are free in ``full3-eco``. The map of the
+groups and the record of the spares that revision B uses are written by
+``flow/spare_map.tcl``.
+
+The clock figures of the dry run's database, measured as in section 2.2 with
+its own extraction, equal those of revision A at every corner to within
+0.2 ps. At SS ``core_clk`` reads 306.2 ps with 63.1 ps of skew and
+``lite_clk`` 397.8 ps with 54.1 ps.
+
+What stands for revision B is the dry run. It connected the spares, rerouted
+only the 17 nets that it touched with no router or antenna violation, and its
+new paths meet setup at SS and hold at FF in one-corner sessions. The patched
+bench passes on the patched RTL. What does not yet stand is a build of
+revision B by ``make``, its sign-off configuration and sign-off, equivalence,
+timing at TT, the scan shift simulation of its netlist, its GDS, the XOR of
+its base layers against revision A, and its views. Until then the figures of
+these notes are those of revision A.
+
+
+9. Estimates
+============
+
+The SRAM macros have a typical view only, which is read at every corner with
+10% derates. The figures that rest on these views are estimates, and they are
+listed below with the slacks of sign-off's timing of ``full3-eco`` (run
+``full-3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Where it rests on the typical-only views
+   * - Slack on paths into and out of the macros
+     - The worst such setup slack is 56.1 ps at SS, an operand macro read into
+       unpack. The design's worst setup slack at TT (313.5 ps) is such a path.
+       The worst hold slack at a macro is 12.5 ps at FF, on a result macro's
+       address, 0.8 ps above the design's worst.
+   * - The table read in the return cycle
+     - 218 ps after the clock edge in the typical view, about 240 ps with the
+       derate (specification, section 13.2).
+   * - Arrivals at the 15 SRAM clock pins in section 2.2
+     - The pin capacitance is the typical one at every corner.
+   * - Macro power in section 6.2
+     - 34.2 mW of the 61.2 mW on the macros come from the typical views at
+       the workload's activity.

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# clock_figures.tcl    Clock insertion figures at one corner
+# ------------------------------------------------------------------------------
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+foreach name {CLOCK_FIGURES_ODB CLOCK_FIGURES_SDC CLOCK_FIGURES_SPEF CLOCK_FIGURES_LIB_FILES
+              CLOCK_FIGURES_CORNER CLOCK_FIGURES_OUTPUT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+}
+
+# ==============================================================================
+# Design at one corner
+# ==============================================================================
+
+# One corner per session, because with two loaded a divided clock takes the
+# slow latency up to its divider at the fast corner as well
+foreach file $::env(CLOCK_FIGURES_LIB_FILES) { read_liberty $file }
+read_db $::env(CLOCK_FIGURES_ODB)
+
+# The reader ignores the file's *DIVIDER, and sign-off's extraction writes |,
+# so the divider is taken from the header for the read and then restored
+set divider /
+set spef [open $::env(CLOCK_FIGURES_SPEF)]
+for {set line 0} {$line < 20 && [gets $spef text] >= 0} {incr line} {
+  regexp {^\*DIVIDER\s+(\S)} $text -> divider
+}
+close $spef
+sta::set_path_divider $divider
+read_spef $::env(CLOCK_FIGURES_SPEF)
+sta::set_path_divider /
+
+read_sdc $::env(CLOCK_FIGURES_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set mode  [regsub {^ddu_} [file rootname [file tail $::env(CLOCK_FIGURES_SDC)]] {}]
+
+# ==============================================================================
+# Sinks
+# ==============================================================================
+
+# As for the insertion limit: register and SRAM clock pins, without the clock
+# gates and the divider, which is clocked from the port ahead of the tree
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {[string match u_clock_entry/* [get_full_name $pin]]} continue
+  dict set sinks [get_full_name $pin] $pin
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [get_pins -quiet [$inst getName]/clk]
+  if {$pin eq ""} { fail "[$inst getName] has no clock pin" }
+  dict set sinks [get_full_name $pin] $pin
+}
+
+# ==============================================================================
+# Arrivals
+# ==============================================================================
+
+# Arrival of the rising clock edge at each sink, in ps from the edge, for max
+# or min paths
+proc sink_arrivals {sinks min_max} {
+  set arrivals {}
+  dict for {name pin} $sinks {
+    set vertex [lindex [$pin vertices] 0]
+    set found  0
+    set paths  [$vertex path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (\S+)\)} [$path tag] -> clock kind]} continue
+      if {$kind ne "prop"} { fail "$clock is ideal at $name" }
+      set edge [[sta::find_clock $clock] time rise]
+      dict lappend arrivals $clock [expr {([$path arrival] - $edge) * 1e12}]
+      set found 1
+    }
+    $paths finish
+    if {$found} continue
+
+    # Spare flops have their clock pin tied off
+    set net    [get_nets -quiet -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+    fail "$name has no clock arrival"
+  }
+  return $arrivals
+}
+
+# Derated figures first, with the SDC's OCV derates in place
+sta::worst_slack_cmd max
+set late [sink_arrivals $sinks max]
+set early [sink_arrivals $sinks min]
+unset_timing_derate
+sta::worst_slack_cmd max
+set plain [sink_arrivals $sinks max]
+
+# ==============================================================================
+# Clock pin load
+# ==============================================================================
+
+# Pins and wire of the clk port's net, without the SDC's port load, as the
+# largest of the rise and fall figures
+sta::redirect_string_begin
+report_net -digits 3 [[[$block findBTerm clk] getNet] getName]
+set text [sta::redirect_string_end]
+set load    0.0
+set section ""
+foreach line [split $text \n] {
+  regexp {^(Driver|Load) pins} $line -> section
+  if {[regexp {^\s*Wire capacitance:.*?([0-9.]+)\s*$} $line -> wire]} {
+    set load [expr {$load + $wire}]
+  } elseif {$section eq "Load" && [regexp {\s([0-9.]+)(?:-([0-9.]+))?\s+\(} $line -> low high]} {
+    set load [expr {$load + ($high ne "" ? $high : $low)}]
+  }
+}
+if {$load == 0.0} { fail "no load read on the clk net" }
+
+# ==============================================================================
+# Report
+# ==============================================================================
+
+set output [open $::env(CLOCK_FIGURES_OUTPUT) w]
+puts $output "# Generated by flow/clock_figures.tcl from $::env(CLOCK_FIGURES_ODB) and $::env(CLOCK_FIGURES_SPEF)"
+puts $output [join {corner mode clock sinks earliest_ps mean_ps latest_ps skew_ps early_derated_ps late_derated_ps
+                    clk_load_ff} \t]
+foreach clock [lsort [dict keys $plain]] {
+  set times    [lsort -real [dict get $plain $clock]]
+  set count    [llength $times]
+  set earliest [lindex $times 0]
+  set latest   [lindex $times end]
+  set mean     [expr {[tcl::mathop::+ {*}$times] / $count}]
+  set early_derated [tcl::mathfunc::min {*}[dict get $early $clock]]
+  set late_derated  [tcl::mathfunc::max {*}[dict get $late $clock]]
+  set row [list $::env(CLOCK_FIGURES_CORNER) $mode $clock $count]
+  foreach figure [list $earliest $mean $latest [expr {$latest - $earliest}] $early_derated $late_derated $load] {
+    lappend row [format %.1f $figure]
+  }
+  puts $output [join $row \t]
+  puts [format "%-4s %-9s %-9s %5d sinks, earliest %6.1f, mean %6.1f, latest %6.1f, skew %5.1f, derated %6.1f to %6.1f ps, clk load %4.1f fF" \
+          {*}$row]
+}
+close $output
