@@ -542,7 +542,7 @@ When ``ef > 369`` the result overflows and is given by the mode as below.
 ========================================  ==========================  ==========================
 Mode                                      Positive result             Negative result
 ========================================  ==========================  ==========================
-ties to even, ties away, half down       +infinity                   -infinity
+ties to even, ties away, half down        +infinity                   -infinity
 toward zero                               +9999999999999999E369       -9999999999999999E369
 toward +infinity                          +infinity                   -9999999999999999E369
 toward -infinity                          +9999999999999999E369       -infinity

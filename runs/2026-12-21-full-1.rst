@@ -139,14 +139,14 @@ about 367 ps with the SDC's 5% late derate. Two changes to the tree were tried
 on the placed database of this run, each with the tree built and measured in a
 session of its own (placement parasitics, slow corner):
 
-=========================================  ===========  ==========
+=========================================  ============  ==========
 Tree                                       ``core_clk``  Skew (ps)
                                            max (ps)
-=========================================  ===========  ==========
-As in this run                             362.1        71.2
-SRAM buffers fed one level further up      356.3        65.5
-Clock gates held at the clock entry        406.9        60.8
-=========================================  ===========  ==========
+=========================================  ============  ==========
+As in this run                             362.1         71.2
+SRAM buffers fed one level further up      356.3         65.5
+Clock gates held at the clock entry        406.9         60.8
+=========================================  ============  ==========
 
 Neither was kept. The tree builder pads the ungated register tree with four
 delay buffers (about 86 ps) to match the clock gates' branches, whose own

@@ -1,5 +1,5 @@
 Stacked SRAM gap and test-mode clock, through global route
-=========================================================
+==========================================================
 
 Run ``gap-1``, the flow of commit ``5bb2051`` from the synthesized netlist of
 run ``full-1`` (copied into the flow variant ``gap``) through floorplan,

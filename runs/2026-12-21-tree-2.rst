@@ -21,13 +21,13 @@ Neither figure was a count of buffers. ``repair_timing`` prints the buffers of
 its last pass only, and both runs went through several passes. Counting the
 cells named ``hold*`` in each ``4_cts.odb`` gives the real figures:
 
-=========  =====================  ====================
-Run        Printed by the tool    Cells in the database
-=========  =====================  ====================
-``full-1``   258                    8,164
-``gap-1``  2,393                    8,137
-``tree-2`` 2,076                    7,129
-=========  =====================  ====================
+==========  =====================  ====================
+Run         Printed by the tool    Cells in the database
+==========  =====================  ====================
+``full-1``    258                    8,164
+``gap-1``   2,393                    8,137
+``tree-2``  2,076                    7,129
+==========  =====================  ====================
 
 Both runs added about 3.5% of cell area in hold buffers. Following each buffer
 to the first pin that is not another hold buffer shows where they serve in
