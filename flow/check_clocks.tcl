@@ -12,6 +12,8 @@ foreach name {CLOCK_CHECK_ODB CLOCK_CHECK_SDC SLOW_LIB_FILES PLATFORM_DIR CLOCK_
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 
+source [file join [file dirname [info script]] clock_sinks.tcl]
+
 set limits [dict create \
   core_clk [list $::env(CORE_CLOCK_LATENCY_PS) $::env(CLOCK_SKEW_PS)] \
   lite_clk [list $::env(LITE_CLOCK_LATENCY_PS) $::env(CLOCK_SKEW_PS)]]
@@ -56,66 +58,26 @@ foreach pin [$root getITerms] {
   }
 }
 
-# Register clock pins without the clock gates and the divider, which is
-# clocked from the port ahead of the tree, and the SRAM clock pins
-set sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-  if {[string match u_clock_entry/* [get_full_name $pin]]} continue
-  dict set sinks [get_full_name $pin] $pin
-}
-set macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [get_pins -quiet [$inst getName]/clk]
-  if {$pin eq ""} { fail "[$inst getName] has no clock pin" }
-  dict set sinks [get_full_name $pin] $pin
-  incr macros
-}
+lassign [clock_sinks] sinks macros
 
 # ==============================================================================
 # Arrivals
 # ==============================================================================
 
-# Late arrival of the rising clock edge at each sink, in ps from the edge
-proc sink_arrivals {sinks} {
-  set arrivals {}
-  set tied     0
-  dict for {name pin} $sinks {
-    set vertex [lindex [$pin vertices] 0]
-    set found  0
-    set paths  [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock (\S+)\)} [$path tag] -> clock kind]} continue
-      if {$kind ne "prop"} { fail "$clock is ideal at $name" }
-      set edge [[sta::find_clock $clock] time rise]
-      dict lappend arrivals $clock [list [expr {([$path arrival] - $edge) * 1e12}] $name]
-      set found 1
-    }
-    $paths finish
-    if {$found} continue
-
-    # Spare flops have their clock pin tied off
-    set net    [get_nets -quiet -of_objects $pin]
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver ne "" && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      incr tied
-      continue
-    }
-    fail "$name has no clock arrival"
-  }
-  return [list $arrivals $tied]
-}
-
-# The judged figures leave out the OCV derates. OpenSTA starts the clock at
-# the port with the SDC driving cell's output slew and none of its delay, which
-# belongs to the spine leaf that drives the pin.
+# With the SDC's driving cell, OpenSTA counts the cell's delay into every
+# arrival. These figures, with and without the 5% derate, are printed for
+# integration only.
 sta::worst_slack_cmd max
 lassign [sink_arrivals $sinks] derated tied
 unset_timing_derate
 sta::worst_slack_cmd max
+lassign [sink_arrivals $sinks] driven tied
+
+# The judged figures count from the pin, without derates
+set transitions [drive_clk_by_transition]
 lassign [sink_arrivals $sinks] arrivals tied
+puts [format "clk transition at the port %.1f ps rising, %.1f ps falling" \
+        [dict get $transitions rise,max] [dict get $transitions fall,max]]
 
 # ==============================================================================
 # Report
@@ -155,12 +117,11 @@ puts "SRAM clock pins $macros, tied-off spare clock pins $tied"
 # Figures for integration
 # ==============================================================================
 
-# The latest arrival with the SDC's 5% late derate. The driving cell's own
-# delay is not added: a probe copy of the cell on the clk net gave figures
-# that depend on where the probe's pin is assumed to sit on the extracted net.
 foreach clock {core_clk lite_clk} {
-  set latest [tcl::mathfunc::max {*}[lmap entry [dict get $derated $clock] {lindex $entry 0}]]
-  puts [format "%s latest arrival with the 5%% late derate %.1f ps" $clock $latest]
+  set latest  [tcl::mathfunc::max {*}[lmap entry [dict get $driven $clock] {lindex $entry 0}]]
+  set derate  [tcl::mathfunc::max {*}[lmap entry [dict get $derated $clock] {lindex $entry 0}]]
+  puts [format "%s latest arrival with the driving cell %.1f ps, and with the 5%% late derate %.1f ps" \
+          $clock $latest $derate]
 }
 
 if {$failed} { exit 1 }
