@@ -34,18 +34,22 @@ test-mul-width:
 signoff-bench:
 	$(SIGNOFF) run signoff/ddu.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out build/signoff/bench
 
-# From a clean checkout to GDS, then the own checks and the whole sign-off.
-# Both always run, and either failing fails the target.
+# From a clean checkout: revision A to GDS, its own checks and its whole
+# sign-off, then revision B on A's database, its own checks and sign-off, and
+# the views of both. Every part runs, and any failing fails the target. The
+# sign-off figures are recorded into runs/signoff.csv.
 signoff: final
 	$(MAKE) -k own-checks; own=$$?; \
-	  $(SIGNOFF) run signoff/ddu.toml -D variant=$(FINAL_VARIANT) -j $(CORES); status=$$?; \
-	  [ $$own -eq 0 ] && [ $$status -eq 0 ]
+	  $(SIGNOFF) run signoff/ddu.toml -D variant=$(FINAL_VARIANT) -j $(CORES) --record; status=$$?; \
+	  $(MAKE) -k revb-signoff; revb=$$?; \
+	  [ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$revb -eq 0 ]
 
 # ==============================================================================
 # Flow stages and floorplan check
 # ==============================================================================
 
 include flow/Makefile.flow
+include flow/Makefile.revb
 
 # ==============================================================================
 # Continuous integration

@@ -50,33 +50,45 @@ explicit part-select with the same logic.
 1.2 Views
 ---------
 
-``make views`` writes the hand-off views of the final database, as listed
-below.
+``make views`` writes the hand-off views of one revision's final database into
+``build/views/a`` or ``build/views/b``, as listed below.
 
-==============  ====================  ===============================================
-View            File                  Content
-==============  ====================  ===============================================
-Layout          ``ddu.gds``           final layout, filler cells included
-Abstract        ``ddu.lef``           pins and blockages, occupied layers bloated
-Netlist         ``ddu.v``             without tap and filler cells
-Parasitics      ``ddu.spef``          the flow's extraction of the final database
-Constraints     ``ddu_func.sdc``      functional mode
-Timing models   ``ddu_slow.lib``,     one model at SS and one at FF
-                ``ddu_fast.lib``
-==============  ====================  ===============================================
+=================  ==================================  ==========================================
+View               Files                               Content
+=================  ==================================  ==========================================
+Layout             ``ddu.gds``                         final layout, filler cells included
+Abstract           ``ddu.lef``                         pins and blockages, occupied layers bloated
+Netlist            ``ddu.v``                           without tap and filler cells
+Constraints        ``ddu_SS.sdc``, ``ddu_TT.sdc``,     functional mode, one file a corner
+                   ``ddu_FF.sdc``
+Timing models      ``ddu_SS.lib``, ``ddu_TT.lib``,     one model a corner, each written in a
+                   ``ddu_FF.lib``                      session of its own
+Parasitics         ``ddu_SS.spef``, ``ddu_TT.spef``,   the extraction of the final database
+                   ``ddu_FF.spef``
+=================  ==================================  ==========================================
 
-No views have been written from ``full3-eco`` yet. The figures in these notes
-are taken from the database and from the sign-off reports, not from views.
+Each constraint file stands alone. Its port delays are numbers, taken from the
+budgets of section 4 and the mean clock arrival from the pin at that corner,
+and ``clk`` has no driving cell but the transition that the driving cell of
+the sign-off constraints gives at the port, so that the models do not count
+that cell's delay. ``lite_clk`` is also named on ``clk`` and stopped there,
+and the AXI4-Lite ports are constrained against ``core_clk`` with two-cycle
+multicycle paths, because the master launches and samples only on the ``clk``
+edges that ``lite_phase`` marks (section 3). Each model thus has setup, hold
+and clock-to-output arcs of the AXI4-Lite ports against ``clk``. The models
+carry no OCV derate, which is the integrator's to apply.
+
 The views have known limits, which are listed below.
 
-- The timing models have no arcs for the AXI4-Lite ports, because
-  ``lite_clk`` is generated inside the block.
-- The models start at the ``clk`` pin with a 20 ps edge, without the
-  constraints' driving cell.
-- There is no model at TT, and the constraints of the shift mode are not among
-  the views.
-- The constraints read the sign-off tool's helper to count the port budgets
-  from the mean clock arrival, so they cannot be read without that tool.
+- The kit has one set of extraction rules, so the three SPEF files are the
+  same extraction.
+- The models' clock-tree arcs on ``clk`` cover ``core_clk``. The insertion
+  delay of ``lite_clk`` is given in section 2.2.
+- The port slacks of a model differ from sign-off's by up to 25 ps, because
+  the constraints count from the mean arrival without derates, while sign-off
+  counts from a reference register with derates.
+- The constraints and models are of the functional mode. The shift mode is
+  not among the views.
 - The scan chain order is written by the flow into the final variant's results
   (``scan_chains.txt``) and is not copied with the views.
 

@@ -15,6 +15,17 @@ The files are listed below.
   File                  Use
   ddu_revb_rtl.patch    RTL change, applied by the build to a copy of rtl/
   revb_eco.tcl          OpenROAD script on revision A's routed database
+  revb_design.py        design JSON of revision B, from that of revision A
+  tb/                   bench change and revision B's bench runs
+
+The targets of flow/Makefile.revb build revision B from revision A's final
+database: revb-sources (patched copies in build/revb), revb-synth (the
+patched RTL, for equivalence), revb-final (this script, then the flow's
+report and GDS steps), revb-own-checks (scan shift of the new chains, the
+four-state run, and the base-layer XOR and the spare map and use, these two
+each with a run that must fail; the scan shift and four-state scripts are
+seen to fail in revision A's own checks) and revb-signoff (those, signoff/ddu_revb.toml and the
+views of both revisions).
 
 The patch sets rule 1 for codes 110 and 111 only, brings res_clamped out of
 finish to batch control, and replaces the inverter u_clamped_hold by the flag.
