@@ -16,6 +16,11 @@ read_db  $::env(ECO_INPUT_ODB)
 read_sdc $::env(ECO_INPUT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The flow's stages bar these cells each in its own script. Without them the
+# repair took the hold buffer HB1xp67 as its long-wire buffer, and in run
+# full-4 two of them left a 120 um scan link at 333 ps of slew.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set start_time [clock seconds]
 set_propagated_clock [all_clocks]
