@@ -1123,9 +1123,9 @@ pins are tied. Skew is the latest less the earliest arrival over the same
 sinks. Both are measured at the slow corner with extracted parasitics and
 without the OCV derates. The delay of the port's driving cell belongs to the
 spine leaf that drives the pin and is left out, but its output slew at the port
-is kept. The clock check also prints the latest arrival with the 5% late
-derate for the integration notes. The driving cell's delay is not yet
-measured by it.
+is kept: the check gives the port the transition that the driving cell gives
+it, in place of the cell. It also prints the latest arrival with the driving
+cell and the 5% late derate for the integration notes.
 
 The layout must leave at least 20 ps below each insertion and skew limit,
 because revision B connects a spare flip-flop to an existing leaf and so adds
@@ -1151,6 +1151,13 @@ The tree is built as follows.
 - The tree's buffers, the eight clock gates, the SRAM clock buffers and the
   clock multiplexer are SLVT. The gated branches set the depth to which the
   tree pads every free branch, so their speed sets the insertion delay.
+- A root buffer beside the ``clk`` pin drives the tree's roots, and the
+  port's net keeps only the divider and the multiplexer's test-mode input.
+- Each leaf buffer more than 8 um from the centre of its sinks is moved there,
+  and a sink more than 30 um from that centre gets a copy of the buffer of its
+  own. The global router gives the clock layers only to nets that drive no
+  register, so a leaf net is routed on M2 and M3 (about 38 ohm/um), and its
+  wire must be short to keep the clock-pin slew within 60 ps at TT.
 - Clock wires are estimated on M5, and the SDC is read again after the tree so
   that the port budgets count from the registers nearest each clock's mean
   arrival before timing repair.

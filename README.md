@@ -12,53 +12,61 @@ the three constant tables. The block is one flat level, `ddu`, in ASAP7 at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is the final database of run `full-3` (after its ECO stage)
-without its fill and tap cells: the operand store's eight macros in the
-south, the result store's four in the south-east corner, the three tables in
-the north band, and the standard cells of the datapath between them.
+The picture is revision A's final database of run `eco-2` without its fill
+and tap cells: the operand store's eight macros in the south, the result
+store's four in the south-east corner, the three tables in the north band,
+and the standard cells of the datapath between them.
 
 ## Targets and measured results
 
-The design is **not signed off**. Run `full-3` took revision A's RTL (commit
-`4e79fd8`) through the flow of commit `b48f22a` to GDS, and the ECO stage of
-commit `996938b` repaired the routed database. The whole `signoff run` on the
-result (`full3-eco`) ends in `SIGNOFF OPEN` with 27 checks passed and
-`clocks` open. It read the sources of commit `accd65d` and the pending list
-that commit `f58c98a` holds with its figures (`runs/signoff.csv`).
-One class is open: the clock-pin slew at TT, 117 ps on 17 pins of one branch
-of the register-file clock gate's tree, against 60 ps. Routing, hold in
-`shift`, setup in `func` at SS, the output slew and the insertion-delay margin,
-open after run `full-1`, are closed. The record `runs/2026-12-21-full-3.rst`
-gives each cause and the open item's. Every miss stands in `signoff/pending`.
+Revision A is **signed off**: `signoff run signoff/ddu.toml` on the final
+database of run `eco-2` ended in `SIGNOFF PASS` (28 checks passed, the rest
+with nothing to judge), and every own check passed. That database comes from
+two steps in clean clones. Run `full-4` ran `make signoff` on commit
+`a9c5fba` and took the RTL of `4e79fd8` (with the part-select of `accd65d`)
+to a routed database, and its sign-off failed on one class, two scan-link
+pins over the slew limit, which the ECO stage had buffered with barred hold
+buffers. Run `eco-2` ran the ECO stage of commit `99b07fb`, the own checks and
+the sign-off again on that routed database, with `--record`. The records are
+`runs/2026-12-22-tree-3.rst` and `runs/2026-12-22-full-4.rst`, and the
+sign-off figures are in `runs/signoff.csv`. `signoff/pending` is empty.
 
-The figures below are those of `full3-eco`, from `signoff` unless another
-check is named.
+The figures below are those of `eco-2`, from `signoff` unless another check
+is named.
 
 | Target (statement of work) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup in `func` | 1.25 ns at SS, TT and FF | +9.0 ps at SS, +313.5 ps at TT, +403.0 ps at FF | `full-3`, `f58c98a` |
-| Hold in `func` | 0 ps at every corner | +38.6 ps at SS, +25.0 ps at TT, +11.7 ps at FF | `full-3`, `f58c98a` |
-| Setup and hold in `shift` | 0 ps at every corner | setup +1.16 ns; hold +36.0 ps at SS, +16.7 ps at TT, +1.2 ps at FF | `full-3`, `f58c98a` |
-| Sustained rate | 10 cycles per divide | 10.000 on RTL (bench); the final netlist passes the same bench (`gatesim`) | `full-3`, `f58c98a` |
-| Latency, operand read to result write | 40 cycles | 37 | `full-3`, `f58c98a` |
-| Standard cells | about 48,000 (an estimate) | 62,030 at synthesis, 29% above the estimate (miss): the six v5 lanes of the trim count take 10,584, three interleaved divides keep three copies of the divide state (2,220 of the flops), and mapping adds 6,339 fanout buffers and 2,513 inverters at flops that have only an inverted output; specification section 1.3 gives each unit (from the frozen RTL, 62,004). 70,404 in the final database without fill and tap cells | `full-3`, RTL `4e79fd8` |
-| SLVT share | 28% of cells at most | 2.43% of final cells (`check_vt.py`) | `full-3`, `f58c98a` |
-| Outline | 3:2 at 54% starting utilization | 221.94 x 147.96 um (32,838 um2), 54.09% at the start, 58.6% final (`check_floorplan.py`, `signoff`) | `full-3`, `f58c98a` |
-| Pin edges | south and west only | every pin on its edge (`check_floorplan.py`) | `full-3`, `f58c98a` |
-| Spare cells | 2 to 3% of cell area, 30 um reach | 2.37% of the final cell area in 35 groups, 26.9 um (`check_floorplan.py`) | `full-3`, `f58c98a` |
-| Routing layers | M1 to M7 | no net above M7, no router or DRC marker | `full-3`, `f58c98a` |
-| Insertion delay, skew | 350 ps (420 on `lite_clk`), 80 ps | `core_clk` 306.2 ps, skew 63.1 ps; `lite_clk` 397.6 ps, skew 53.9 ps (`check_clocks.tcl`, slow corner, extracted, without derates; 321.5 and 417.5 ps with the 5% late derate) | `full-3`, `f58c98a` |
-| Clock-pin slew | 60 ps at TT | 117.0 ps on 17 of 4,800 pins, worst `u_regs/batch_length[4]` (miss) | `full-3`, `f58c98a` |
-| Port skew | 62.5 ps (`core_clk`), 125 ps (`lite_clk`) | 16.6 ps and 17.2 ps at SS | `full-3`, `f58c98a` |
-| I/O budgets | per interface | in the SDC; `sdc` and `constrained` pass | `full-3`, `f58c98a` |
-| Static IR drop | 2.5% per rail | 0.97% on VDD, 0.74% on VSS at 80.5 mW | `full-3`, `f58c98a` |
-| DRC, LVS | no error beyond a stock block's | no router marker, no DRC error in 69 of 345 windows drawn at random, LVS clean | `full-3`, `f58c98a` |
-| Scan | 16 chains, flushed | 16 chains of 298 to 299, shift simulation on the final netlist passes (662 cycles) | `full-3`, `f58c98a` |
+| Core clock, setup in `func` | 1.25 ns at SS, TT and FF | +6.2 ps at SS, +304.9 ps at TT, +403.9 ps at FF | `eco-2`, `99b07fb` |
+| Hold in `func` | 0 ps at every corner | +26.5 ps at SS, +20.3 ps at TT, +9.9 ps at FF | `eco-2`, `99b07fb` |
+| Setup and hold in `shift` | 0 ps at every corner | setup +1.16 ns; hold +28.2 ps at SS, +17.5 ps at TT, +4.2 ps at FF | `eco-2`, `99b07fb` |
+| Sustained rate | 10 cycles per divide | 10.000 on RTL (bench); the final netlist passes the same bench (`gatesim`) | `eco-2`, `99b07fb` |
+| Latency, operand read to result write | 40 cycles | 37 | `eco-2`, `99b07fb` |
+| Standard cells | about 48,000 (an estimate) | 62,030 at synthesis, 29% above the estimate (miss): the six v5 lanes of the trim count take 10,584, three interleaved divides keep three copies of the divide state (2,220 of the flops), and mapping adds 6,339 fanout buffers and 2,513 inverters at flops that have only an inverted output; specification section 1.3 gives each unit (from the frozen RTL, 62,004). 70,017 in the final database without fill and tap cells | `eco-2`, RTL `4e79fd8` |
+| SLVT share | 28% of cells at most | 2.37% of final cells (`check_vt.py`) | `eco-2`, `99b07fb` |
+| Outline | 3:2 at 54% starting utilization | 221.94 x 147.96 um (32,838 um2), 54.09% at the start, 58.5% final (`check_floorplan.py`, `signoff`) | `eco-2`, `99b07fb` |
+| Pin edges | south and west only | every pin on its edge (`check_floorplan.py`) | `eco-2`, `99b07fb` |
+| Spare cells | 2 to 3% of cell area, 30 um reach | 2.38% of the final cell area in 35 groups, 26.9 um (`check_floorplan.py`) | `eco-2`, `99b07fb` |
+| Routing layers | M1 to M7 | no net above M7, no router or DRC marker | `eco-2`, `99b07fb` |
+| Insertion delay, skew | 350 ps (420 on `lite_clk`), 80 ps | `core_clk` 278.8 ps, skew 60.3 ps; `lite_clk` 354.1 ps, skew 42.0 ps (`check_clocks.tcl`, from the `clk` pin, SS, extracted, without derates; 317.9 and 397.0 ps with the driving cell and the 5% late derate) | `eco-2`, `99b07fb` |
+| Clock-pin slew | 60 ps at TT | 35.8 ps, worst the divider's clock pin | `eco-2`, `99b07fb` |
+| Port skew | 62.5 ps (`core_clk`), 125 ps (`lite_clk`) | 30.0 ps and 17.0 ps at SS | `eco-2`, `99b07fb` |
+| I/O budgets | per interface | in the SDC; `sdc` and `constrained` pass | `eco-2`, `99b07fb` |
+| Static IR drop | 2.5% per rail | 0.98% on VDD, 0.73% on VSS at 80.5 mW | `eco-2`, `99b07fb` |
+| DRC, LVS | no error beyond a stock block's | no router marker, no DRC error in 69 of 345 windows drawn at random, LVS clean | `eco-2`, `99b07fb` |
+| Scan | 16 chains, flushed | 16 chains of 298 to 299, shift simulation on the final netlist passes (662 cycles) | `eco-2`, `99b07fb` |
 
 Two of `signoff`'s checks rest on samples, as it reports. The `rtl` check
 proves 15,639 of 15,651 compare points and rests the other 12 (bits of the
 contexts' flag registers) on 20,000 random cycles, and `drc` runs the deck on
 69 of the die's 345 windows.
+
+Revision B (rounding-mode code 100 as round half down, the sticky flag
+CLAMPED in FLAGS bit 5) is built from make on revision A's final database by
+`eco/revb_eco.tcl`. Run `revb-1` built it on the database of `eco-2` with 4 of
+the 30 spare gates and the one spare flop, and its own checks passed: the
+scan shift simulation (chain 9 at 300), the four-state run, the XOR of every
+layer below M1 against revision A (17 layers identical) and the spare use.
+Its record is `runs/2026-12-22-revb-1.rst`.
 
 ## Using the repository
 
@@ -85,15 +93,26 @@ its log to `build/ci/` and prints one line with its time when it ends,
 followed by the end of its log if it failed. A step that ends without a status
 or a log fails. The output closes with the total wall time and the count of
 steps that passed and failed, and the command fails if any step failed.
-In a clean clone of commit `accd65d` it passed all 9 steps in 28 minutes, on
-a machine that was running a sign-off and an ECO stage beside it.
+In a clean clone of commit `45d928a` it passed all 9 steps in 23 min 37 s,
+on a machine that was running a flow and two sign-offs beside it.
 
-`make signoff` builds everything from a clean checkout to GDS (`make final`),
-then runs the project's own checks on the final database (`make own-checks`:
-floorplan and scan chains, SLVT share, insertion delay and skew, the scan shift
-simulation on the final netlist, the four-state run, each with its fault) and
-the whole `signoff run signoff/ddu.toml`. Both parts always run, and either
-failing fails the target. It takes about three and a half hours on 8 threads.
+`make signoff` builds everything from a clean checkout. It takes revision A
+to GDS (`make final`), runs the project's own checks on the final database
+(`make own-checks`: floorplan and scan chains, SLVT share, insertion delay and
+skew, the scan shift simulation on the final netlist, the four-state run, each
+with its fault) and the whole `signoff run signoff/ddu.toml`. It then builds
+revision B on revision A's final database (`make revb-signoff`, below), and
+writes the views of both revisions. Every part runs, and any failing fails the
+target. Both sign-off runs record their figures into `runs/signoff.csv`.
+
+`make revb-signoff` reads revision A's final database and never builds it. It
+applies `eco/ddu_revb_rtl.patch` and the bench patch to copies in
+`build/revb/`, synthesizes the patched RTL for equivalence, runs
+`eco/revb_eco.tcl` (spare cells and wiring only) and the flow's report and GDS
+steps, then the own checks of revision B (scan shift of its chains, the
+four-state run, the XOR of the base layers against revision A, the spare map
+of A and the spare use of B, the last two each with a run that must fail),
+`signoff run signoff/ddu_revb.toml` and `make views` for both revisions.
 
 `make final` takes the flow to a routed, filled database (`make routed`, the
 flow variant `base`) and then runs the ECO stage, `flow/eco.tcl`: with
@@ -107,8 +126,11 @@ Other targets: `make cases` (regenerate the vectors and table images),
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route`, `make routed`, `make final`, `make check-floorplan`, `make check-vt`,
 `make check-clocks`, `make scan-shift`, `make xcheck`, `make early`,
-`make picture` and `make views` (GDS, abstract LEF, netlist, SPEF, SDC and a
-Liberty model for each corner in `build/views/`). The flow runs at a fixed 8 threads (`FLOW_CORES` in
+`make picture` and `make views VIEWS_REVISION=a` (or `b`): GDS, abstract
+LEF, netlist, and for SS, TT and FF a stand-alone SDC, a Liberty model with
+the AXI4-Lite arcs against `clk` and the SPEF, in `build/views/a` or
+`build/views/b`. `doc/integration.rst` describes them for the integrator.
+The flow runs at a fixed 8 threads (`FLOW_CORES` in
 `flow/Makefile.flow`), because placement and routing repeat exactly only at a
 fixed thread count.
 
@@ -126,6 +148,7 @@ Tools, all installed on the build machine and none of them copied here:
 | Verilator | the bench, through `signoff` |
 | Python 3 with pytest | the reference model and its tests |
 | Icarus Verilog | the four-state run after reset, the scan shift simulation |
+| KLayout Python module | the XOR of the base layers of both revisions |
 | ASAP7 platform of OpenROAD-flow-scripts | cells, SRAM macros, technology |
 
 `build/` is the scratch folder of every step and is not committed.
@@ -140,9 +163,10 @@ Tools, all installed on the build machine and none of them copied here:
 | `tests/cases/` | generated vectors and table images, with their generator |
 | `sdc/` | sign-off constraints for `func` and `shift` |
 | `flow/` | flow settings, hooks, floorplan check, flow constraints |
-| `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table, run records, layout picture, and `signoff.csv`, the figures that `signoff run --record` wrote |
+| `signoff/` | sign-off configurations of both revisions, locked limits, pending list |
+| `doc/` | specification, interface, design review, integration notes |
+| `eco/` | revision B: RTL and bench patches, ECO script, design file generator |
+| `runs/` | run table, run records, layout picture, spare map of A and spare use of B, and `signoff.csv`, the figures that `signoff run --record` wrote |
 
 ## RTL freeze
 
@@ -158,8 +182,8 @@ GDS. Three changes followed, each with its reason:
 - `accd65d`: an explicit part-select in the flag update, with the same logic,
   after the elaboration test's lint of the whole block failed in CI.
 
-Run `full-3` took the RTL of `4e79fd8` to GDS. The RTL of `accd65d` differs
-from it only in that part-select.
+Run `full-4` took the RTL of `accd65d`, which is the RTL of `4e79fd8` with
+that part-select, to GDS. No RTL change followed.
 
 ## Known weaknesses
 
@@ -172,14 +196,16 @@ from it only in that part-select.
 - The equivalence of RTL and final netlist (`rtl`) rests on 20,000 random
   cycles for 12 of 15,651 compare points, the context flags among them.
 - DRC ran on 69 of the die's 345 windows, drawn at random.
-- Skew on `core_clk` is 63.1 ps, 16.9 ps below its limit, less than the 20 ps
-  that the specification asks to keep for revision B's added sink.
-- The clock mux's `B2` input slews 305 ps at SS against 320 ps.
-- `check_clocks.tcl` does not yet print the insertion delay with the port's
-  driving cell added.
+- Skew on `core_clk` is 60.3 ps, 19.7 ps below its limit, 0.3 ps short of the
+  20 ps that the specification asks to keep for revision B's added sink. The
+  latest sink is an operand SRAM's clock pin.
+- The signed-off database came from two clean clones (`full-4` to the routed
+  database, `eco-2` from the ECO stage on), not from one `make signoff`.
+- The AXI4-Lite port budgets count from `lite_clk`'s arrival, which is later
+  than `core_clk`'s. A master clocked at the `core_clk` arrival must hold its
+  outputs about 25 ps past its edge at FF (`doc/integration.rst`, section 2.4).
+- The IR check adds the specification's macro powers to the typical-only
+  macro views' own power (61.2 mW on the macros in all), which errs high.
 - `make own-checks` on a flow variant whose settings file has changed since
   placement rebuilds it from placement, because the flow counts the settings
   file among its inputs.
-- The hand-off Liberty models (`make views`) have no arcs for the AXI4-Lite
-  ports, because `lite_clk` is generated inside the block, and the hand-off
-  SDC reads the sign-off tool's helper to place its port budgets.
