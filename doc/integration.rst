@@ -9,13 +9,11 @@ instance takes its clock from the spine leaf that also serves the load-store
 unit and the fabric stop. The ports and registers are specified in the
 interface specification, and the design in the specification.
 
-Every figure below comes from run ``full-3``, whose final database is the flow
-variant ``full3-eco``, or in section 8 from the revision B dry run on that
-database. Each table names its source. The block is not
-signed off. Sign-off of ``full3-eco`` ends SIGNOFF OPEN with one class open,
-the clock-pin slew at the typical corner (117 ps on 17 pins of one branch of
-the register-file clock gate's tree, against 60 ps). The figures are to be
-taken again from the next run of the flow.
+Revision A is signed off: sign-off of the final database of run ``eco-2``
+ends SIGNOFF PASS. The figures of sections 1 and 2 come from that database.
+Those of sections 4, 6.1, 7 and 9 come from run ``full-3``, the previous
+layout of the same RTL with the same floorplan, pins and chains, and are to be
+taken again from ``eco-2``. Each table names its source.
 
 
 1. Sources and views
@@ -29,14 +27,14 @@ The run that the figures come from is described below.
 ===================  ==============================================================
 Item                 Value
 ===================  ==============================================================
-Run                  ``full-3``
-RTL                  commit ``4e79fd8``, revision A with the taps that revision B
-                     needs
-Flow                 commit ``b48f22a``, with the ECO stage of commit ``996938b``
-Final database       flow variant ``full3-eco``
-Sign-off             ``signoff run`` on ``full3-eco`` with the sources of commit
-                     ``accd65d``, recorded by commit ``f58c98a``, SIGNOFF OPEN
-                     with 27 checks passed
+Run                  ``full-4`` to the routed database, ``eco-2`` from the
+                     ECO stage on
+RTL                  commit ``accd65d``, revision A with the taps that revision
+                     B needs
+Flow                 commit ``a9c5fba``, with the ECO stage of commit ``99b07fb``
+Final database       flow variant ``base-eco`` of ``eco-2``
+Sign-off             ``signoff run --record`` on that database, SIGNOFF PASS
+                     with 28 checks passed
 Layout checks        no router marker, no DRC error in 69 of the die's 345
                      windows drawn at random, LVS clean
 Corners              SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, the kit's
@@ -44,8 +42,8 @@ Corners              SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, the kit's
 Parasitics           one extraction of the routed database, used at every corner
 ===================  ==============================================================
 
-The RTL of commit ``accd65d`` differs from that of ``4e79fd8`` only in an
-explicit part-select with the same logic.
+The RTL of commit ``accd65d`` differs from that of ``4e79fd8``, which run
+``full-3`` took, only in an explicit part-select with the same logic.
 
 1.2 Views
 ---------
@@ -100,21 +98,22 @@ The views have known limits, which are listed below.
 -------------
 
 ``clk`` is the only clock input. It sits on M5 on the south edge at
-x = 144.3 um. Inside the block it drives two SLVT clock buffers, the divider
-flip-flop and the clock multiplexer of the clock entry, which makes
-``lite_clk``. The load that the pin puts on the spine leaf is listed below. It
-holds the pins and the wire of the ``clk`` net, the larger of the rise and
-fall figures, without the 8 fF port load of the constraints. It was measured
-on ``full3-eco`` (run ``full-3``) by the flow's clock figures script
-(section 2.2).
+x = 144.3 um. Inside the block it drives the SLVT root buffer of the tree, the
+divider flip-flop and the clock multiplexer of the clock entry, which makes
+``lite_clk``, all beside the pin. The load that the pin puts on the spine leaf
+is listed below. It holds the pins and the wire of the ``clk`` net, the larger
+of the rise and fall figures, without the 8 fF port load of the constraints,
+and the transition at the pin with the constraints' driving cell. It was
+measured on the final database of ``eco-2`` by the flow's clock figures
+script (section 2.2).
 
-========  ==========
-Corner    Load (fF)
-========  ==========
-SS        14.1
-TT        14.6
-FF        15.3
-========  ==========
+========  ==========  ===============
+Corner    Load (fF)   Transition (ps)
+========  ==========  ===============
+SS        4.7         55.6
+TT        4.9         35.8
+FF        5.4         25.7
+========  ==========  ===============
 
 2.2 Insertion delay and skew
 ----------------------------
@@ -124,33 +123,35 @@ sinks, measured from the ``clk`` pin. Sinks are the flip-flops, the latches
 and the SRAM clock pins. Clock gates and the divider flip-flop are not sinks,
 and the spare flip-flops, whose clock pins are tied, are left out. The
 driving cell's delay at the pin belongs to the spine leaf and is not counted,
-but its output slew is. Skew is the latest less the earliest arrival. The
-plain figures are without OCV derates, and the derated ones take the 5% early
-and late derates of the constraints.
+but its output slew is. Skew is the latest less the earliest arrival. These
+figures are without OCV derates. The last column is the latest arrival with
+the driving cell's delay and the 5% late derate of the constraints.
 
-The figures below were measured on ``full3-eco`` (run ``full-3``) by
+The figures below were measured on the final database of ``eco-2`` by
 ``flow/clock_figures.tcl``, one corner per session with that corner's
 libraries and the sign-off extraction, in functional mode. They are
 regenerated by running the script once for each corner on the final database
 and its sign-off extraction. At SS they equal those of the clock check.
 
-=======  ============  =====  ========  =======  =======  ======  =============  =============
-Corner   Clock         Sinks  Earliest  Mean     Latest   Skew    Earliest,      Latest,
-                                                                  derated        derated
-=======  ============  =====  ========  =======  =======  ======  =============  =============
-SS       ``core_clk``  4651   243.1     260.0    306.2    63.1    217.9          321.5
-SS       ``lite_clk``  162    343.7     361.5    397.6    53.9    312.6          417.5
-TT       ``core_clk``  4651   186.5     200.0    243.7    57.2    167.6          255.9
-TT       ``lite_clk``  162    250.6     267.3    300.9    50.3    228.6          315.9
-FF       ``core_clk``  4651   156.8     169.6    213.2    56.5    141.4          223.9
-FF       ``lite_clk``  162    201.1     217.5    250.0    48.9    183.5          262.5
-=======  ============  =====  ========  =======  =======  ======  =============  =============
+=======  ============  =====  ========  =======  =======  ======  ===============
+Corner   Clock         Sinks  Earliest  Mean     Latest   Skew    Latest with the
+                                                                  driving cell,
+                                                                  derated
+=======  ============  =====  ========  =======  =======  ======  ===============
+SS       ``core_clk``  4651   218.5     235.3    278.8    60.3    317.9
+SS       ``lite_clk``  162    312.0     329.2    354.1    42.0    397.0
+TT       ``core_clk``  4651   170.5     185.9    225.2    54.6    252.5
+TT       ``lite_clk``  162    234.8     250.3    272.4    37.5    302.0
+FF       ``core_clk``  4651   146.0     161.0    199.0    53.0    220.4
+FF       ``lite_clk``  162    192.3     208.1    228.9    36.5    251.8
+=======  ============  =====  ========  =======  =======  ======  ===============
 
 All times are in ps. The limits are 350 ps on ``core_clk``, 420 ps on
 ``lite_clk`` and 80 ps of skew, at SS without derates, so the margins are
-43.8 ps, 22.4 ps and 16.9 ps (skew of ``core_clk``). The specification,
+71.2 ps, 65.9 ps and 19.7 ps (skew of ``core_clk``). The specification,
 section 16, asks for 20 ps below each limit, because revision B adds a sink.
-The skew of ``core_clk`` misses this by 3.1 ps.
+The skew of ``core_clk`` misses this by 0.3 ps. Its latest sink is an operand
+SRAM's clock pin.
 
 2.3 Reference arrivals and the spine leaf
 -----------------------------------------
@@ -158,18 +159,18 @@ The skew of ``core_clk`` misses this by 3.1 ps.
 The port budgets of section 4 count from the mean clock arrival at the
 registers. The constraints take it at the register nearest the mean, and the
 arrivals of those registers at each corner are listed below, from sign-off's
-timing of ``full3-eco`` (run ``full-3``).
+timing of the final database of ``eco-2``, with the constraints' driving cell.
 
 =======  ============  ============  ====================
 Corner   ``core_clk``  ``lite_clk``  ``lite_clk`` later
                                      by
 =======  ============  ============  ====================
-SS       253.1         352.4         99.3
-TT       194.8         261.6         66.8
-FF       165.4         213.3         47.9
+SS       252.6         345.8         93.2
+TT       196.2         260.3         64.1
+FF       167.8         214.7         46.9
 =======  ============  ============  ====================
 
-All times are in ps from the ``clk`` pin. The port budgets hold as stated when
+All times are in ps and hold the driving cell's delay. The port budgets hold as stated when
 the fabric stop's registers that face the block are clocked at the
 ``core_clk`` arrival of the same corner. A clock that reaches the fabric stop
 earlier takes the difference from the hold margin of the block's inputs and
@@ -186,11 +187,11 @@ from ``lite_clk``'s reference arrival, which lies after ``core_clk``'s by the
 last column of the table in section 2.3. A master clocked at the ``core_clk``
 arrival therefore launches that much earlier than the budgets assume. This is
 taken from the hold margin of the AXI4-Lite inputs, whose worst hold slack at
-FF is 22.7 ps with a minimum input delay of 0. The master's outputs must
-therefore not change at the block's pins within 25.2 ps (47.9 less 22.7 ps)
-of its own clock edge at FF. The block's AXI4-Lite outputs gain the same
-amount on hold and lose it on setup, where their worst slack is 1,294.9 ps at
-SS.
+FF was 22.7 ps in run ``full-3`` with a minimum input delay of 0. The master's
+outputs must therefore not change at the block's pins within about 24 ps
+(46.9 less 22.7 ps) of its own clock edge at FF. The block's AXI4-Lite outputs
+gain the same amount on hold and lose it on setup, where their worst slack was
+1,294.9 ps at SS in run ``full-3``.
 
 2.5 Scan clock
 --------------
@@ -199,8 +200,8 @@ In shift mode ``scan_clk`` enters on ``clk`` at 100 MHz and reaches every
 chained register through the same tree, with the clock multiplexer feeding
 ``clk`` to the ``lite_clk`` branch. Its insertion delay and skew are not
 specified, and ``scan_clk`` is asynchronous to the functional clocks. The
-mean arrival at the registers that sign-off reports for ``full3-eco`` is
-253.5 ps at SS, 195.0 ps at TT and 165.5 ps at FF. The clock figures script
+mean arrival at the registers that sign-off reports for the final database of
+``eco-2`` is 252.9 ps at SS, 196.4 ps at TT and 167.9 ps at FF. The clock figures script
 measures the functional mode only.
 
 
@@ -386,8 +387,8 @@ slack is 6,678.8 ps for setup at SS and 14.5 ps for hold at FF, and the worst
 =============
 
 Revision B is a metal-only respin of revision A. Its differences at the
-boundary are listed below, as planned and as found by the dry run
-``revb-dry-1`` on ``full3-eco``.
+boundary are listed below, as planned and as built by run ``revb-1`` on the
+final database of ``eco-2``.
 
 .. list-table::
    :header-rows: 1
@@ -417,23 +418,19 @@ boundary are listed below, as planned and as found by the dry run
 
 Revision A holds 35 spare groups with 1,456 spare cells, 91 of each of eight
 types in LVT and in SLVT, and a tie cell in each group. They take 205.9 um2,
-2.37% of the cell area, and all are free in ``full3-eco``. The map of the
-groups and the record of the spares that revision B uses are written by
+2.38% of the cell area, and all are free in revision A of ``eco-2``. The map
+of the groups (``runs/spare_map_a.csv``) and the record of the spares that
+revision B uses (``runs/spare_use_b.csv``) are written by
 ``flow/spare_map.tcl``.
 
-The clock figures of the dry run's database, measured as in section 2.2 with
-its own extraction, equal those of revision A at every corner to within
-0.2 ps. At SS ``core_clk`` reads 306.2 ps with 63.1 ps of skew and
-``lite_clk`` 397.8 ps with 54.1 ps.
-
-What stands for revision B is the dry run. It connected the spares, rerouted
-only the 17 nets that it touched with no router or antenna violation, and its
-new paths meet setup at SS and hold at FF in one-corner sessions. The patched
-bench passes on the patched RTL. What does not yet stand is a build of
-revision B by ``make``, its sign-off configuration and sign-off, equivalence,
-timing at TT, the scan shift simulation of its netlist, its GDS, the XOR of
-its base layers against revision A, and its views. Until then the figures of
-these notes are those of revision A.
+Run ``revb-1`` built revision B from make: the spares were connected, only
+the 17 nets that they touch were routed again with no router violation, the
+XOR of every layer below M1 against revision A is empty, and the scan shift
+simulation of its netlist and the four-state run pass. Its sign-off ends
+SIGNOFF PASS, with the frozen comparison against revision A's routed database
+and the equivalence with the resynthesized patched RTL among the checks. The views
+of revision B are written by ``make views VIEWS_REVISION=b``. The clock and
+port figures of these notes are those of revision A.
 
 
 9. Estimates

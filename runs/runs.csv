@@ -14,3 +14,4 @@ revb-dry-1,7147cf9,revision-B ECO dry run on full3-eco (4 spare gates and 1 flop
 tree-3,a9c5fba,global route from full-3 placement (leaf and root buffers),,,,0,,,,,2026-12-22-tree-3.rst
 full-4,a9c5fba,make signoff in a clean clone (SIGNOFF FAIL: electrical),10.6,0,4.1,0,0,8653.8,70017,2.37,2026-12-22-full-4.rst
 eco-2,99b07fb,ECO stage and sign-off on full-4 routed database (SIGNOFF PASS),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-full-4.rst
+revb-1,99b07fb,revision B ECO and sign-off on eco-2 (SIGNOFF PASS; 4 spare gates and 1 flop),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-revb-1.rst

@@ -14,3 +14,18 @@ ddu,setup_slack_ns,0.006187
 ddu,synth_cells,62030
 ddu,timed_endpoints,21585
 ddu,wire_length_um,468173
+ddu_revb,bench_cycles_per_divide,10
+ddu_revb,bench_latency_cycles,37
+ddu_revb,cell_area_um2,8654.45
+ddu_revb,core_area_um2,31290
+ddu_revb,die_area_um2,32838.2
+ddu_revb,excepted_endpoints,12
+ddu_revb,exceptions,12
+ddu_revb,hold_slack_ns,0.004207
+ddu_revb,max_delays_ns,3.75
+ddu_revb,period_ns,1.25
+ddu_revb,power_mw,80.5212
+ddu_revb,setup_slack_ns,0.006231
+ddu_revb,synth_cells,62097
+ddu_revb,timed_endpoints,21589
+ddu_revb,wire_length_um,468378

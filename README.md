@@ -66,7 +66,13 @@ CLAMPED in FLAGS bit 5) is built from make on revision A's final database by
 the 30 spare gates and the one spare flop, and its own checks passed: the
 scan shift simulation (chain 9 at 300), the four-state run, the XOR of every
 layer below M1 against revision A (17 layers identical) and the spare use.
-Its record is `runs/2026-12-22-revb-1.rst`.
+`signoff run signoff/ddu_revb.toml` on it ended in `SIGNOFF PASS` (29
+checks, among them `frozen` against revision A's routed database: no cell
+added, removed, resized or moved, 19 nets routed again; and `equiv` with the
+resynthesized patched RTL: 4,795 registers proved). Its timing equals
+revision A's (setup +6.2 ps at SS, hold +4.2 ps in `shift` at FF). The
+record is `runs/2026-12-22-revb-1.rst`. Release 1.0 is not yet declared,
+because `make signoff` has not yet built both revisions in one run.
 
 ## Using the repository
 
@@ -103,7 +109,10 @@ skew, the scan shift simulation on the final netlist, the four-state run, each
 with its fault) and the whole `signoff run signoff/ddu.toml`. It then builds
 revision B on revision A's final database (`make revb-signoff`, below), and
 writes the views of both revisions. Every part runs, and any failing fails the
-target. Both sign-off runs record their figures into `runs/signoff.csv`.
+target. Both sign-off runs record their figures into `runs/signoff.csv`. The
+whole target takes about six hours on 8 threads, of which revision A up to
+its sign-off takes about four. It has not yet run in one piece (see the
+targets above).
 
 `make revb-signoff` reads revision A's final database and never builds it. It
 applies `eco/ddu_revb_rtl.patch` and the bench patch to copies in
@@ -206,6 +215,10 @@ that part-select, to GDS. No RTL change followed.
   outputs about 25 ps past its edge at FF (`doc/integration.rst`, section 2.4).
 - The IR check adds the specification's macro powers to the typical-only
   macro views' own power (61.2 mW on the macros in all), which errs high.
+- The hand-off views (`make views`) carry one extraction for all three
+  corners, because the kit has one set of extraction rules, and their timing
+  models carry no OCV derate. Their port slacks differ from sign-off's by up
+  to 25 ps, because they count from the mean arrival without derates.
 - `make own-checks` on a flow variant whose settings file has changed since
   placement rebuilds it from placement, because the flow counts the settings
   file among its inputs.
