@@ -70,8 +70,9 @@ layer below M1 against revision A (17 layers identical) and the spare use.
 checks, among them `frozen` against revision A's routed database: no cell
 added, removed, resized or moved, 19 nets routed again; and `equiv` with the
 resynthesized patched RTL: 4,795 registers proved). Its timing equals
-revision A's (setup +6.2 ps at SS, hold +4.2 ps in `shift` at FF). The
-record is `runs/2026-12-22-revb-1.rst`. Release 1.0 is not yet declared,
+revision A's (setup +6.2 ps at SS, hold +4.2 ps in `shift` at FF). The same
+run wrote the views of both revisions, each timing model with its AXI4-Lite
+arcs against `clk`. The record is `runs/2026-12-22-revb-1.rst`. Release 1.0 is not yet declared,
 because `make signoff` has not yet built both revisions in one run.
 
 ## Using the repository
