@@ -38,11 +38,22 @@ signoff-bench:
 # sign-off, then revision B on A's database, its own checks and sign-off, and
 # the views of both. Every part runs, and any failing fails the target. The
 # sign-off figures are recorded into runs/signoff.csv.
+# Revision B's synthesis, ECO and own checks need only A's final database, so
+# they run beside A's own checks and sign-off, with their log printed after.
+# The two sign-off runs both record, so they run one after the other.
+SIGNOFF_REVB_LOG = build/revb-beside-a.log
+
 signoff: final
-	$(MAKE) -k own-checks; own=$$?; \
+	mkdir -p build
+	( $(MAKE) revb-synth revb-final && $(MAKE) -k revb-own-checks ) > $(SIGNOFF_REVB_LOG) 2>&1 & beside=$$!; \
+	  $(MAKE) -k own-checks; own=$$?; \
 	  $(SIGNOFF) run signoff/ddu.toml -D variant=$(FINAL_VARIANT) -j $(CORES) --record; status=$$?; \
-	  $(MAKE) -k revb-signoff; revb=$$?; \
-	  [ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$revb -eq 0 ]
+	  wait $$beside; revb_own=$$?; cat $(SIGNOFF_REVB_LOG); \
+	  $(REVB_SIGNOFF_RUN); revb=$$?; \
+	  $(VIEWS_BOTH); views=$$?; \
+	  echo "signoff: A own checks $$own, A sign-off $$status, B ECO and own checks $$revb_own," \
+	    "B sign-off $$revb, views $$views (0 is a pass)"; \
+	  [ $$own -eq 0 ] && [ $$status -eq 0 ] && [ $$revb_own -eq 0 ] && [ $$revb -eq 0 ] && [ $$views -eq 0 ]
 
 # ==============================================================================
 # Flow stages and floorplan check
