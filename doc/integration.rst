@@ -10,10 +10,8 @@ unit and the fabric stop. The ports and registers are specified in the
 interface specification, and the design in the specification.
 
 Revision A is signed off: sign-off of the final database of run ``eco-2``
-ends SIGNOFF PASS. The figures of sections 1 and 2 come from that database.
-Those of sections 4, 6.1, 7 and 9 come from run ``full-3``, the previous
-layout of the same RTL with the same floorplan, pins and chains, and are to be
-taken again from ``eco-2``. Each table names its source.
+ends SIGNOFF PASS. Every figure of these notes comes from that database and
+its sign-off run, and each table names its source.
 
 
 1. Sources and views
@@ -187,11 +185,11 @@ from ``lite_clk``'s reference arrival, which lies after ``core_clk``'s by the
 last column of the table in section 2.3. A master clocked at the ``core_clk``
 arrival therefore launches that much earlier than the budgets assume. This is
 taken from the hold margin of the AXI4-Lite inputs, whose worst hold slack at
-FF was 22.7 ps in run ``full-3`` with a minimum input delay of 0. The master's
-outputs must therefore not change at the block's pins within about 24 ps
-(46.9 less 22.7 ps) of its own clock edge at FF. The block's AXI4-Lite outputs
-gain the same amount on hold and lose it on setup, where their worst slack was
-1,294.9 ps at SS in run ``full-3``.
+FF is 20.5 ps with a minimum input delay of 0 (section 4). The master's
+outputs must therefore not change at the block's pins within about 27 ps
+(46.9 less 20.5 ps) of its own clock edge at FF. The block's AXI4-Lite outputs
+gain the same amount on hold and lose it on setup, where their worst slack is
+1,305.0 ps at SS.
 
 2.5 Scan clock
 --------------
@@ -224,31 +222,37 @@ and 9.1.
 The budgets below are the external delays of the specification, section 13.1,
 counted from the reference arrivals of section 2.3. Every input is driven by a
 ``BUFx4_ASAP7_75t_R``, every port is loaded with 8 fF and the minimum external
-delay is 0. The slacks are the block's worst margins beyond
-each budget in functional mode, setup at SS and hold at FF, from sign-off's
-timing of ``full3-eco`` (run ``full-3``).
+delay is 0. The slacks are the block's worst margins beyond each budget in
+functional mode, setup at SS and hold at FF, from sign-off's timing of the
+final database of ``eco-2``. ``flow/port_figures.py`` lists them, for every
+group, mode and corner, from the worst path of each endpoint that the sign-off
+run writes. An output's figure is thus exact. An input's figure is the worst
+over the endpoints whose worst path starts at one of its ports, so a port path
+behind a worse register path at the same endpoint is not seen; such a path
+still has at least the design's worst slack at that corner.
 
 ========================================  ============  ===  ==========  ==========  =========
 Ports                                     Clock         Dir  External    Setup       Hold
                                                              (ps)        slack, SS   slack, FF
 ========================================  ============  ===  ==========  ==========  =========
-``fill_valid``, ``fill_data``             ``core_clk``  in   550         153.2       22.0
-``drain_ready``                           ``core_clk``  in   550         297.8       22.1
-``fill_ready``, ``drain_valid``,          ``core_clk``  out  600         349.9       46.6
+``fill_valid``, ``fill_data``             ``core_clk``  in   550         153.2       25.4
+``drain_ready``                           ``core_clk``  in   550         291.1       23.1
+``fill_ready``, ``drain_valid``,          ``core_clk``  out  600         351.4       44.4
 ``drain_data``
-``lite_phase``                            ``core_clk``  out  600         382.0       92.3
-``irq``                                   ``core_clk``  out  500         474.0       103.1
-AXI4-Lite inputs                          ``lite_clk``  in   1,100       844.3       22.7
-AXI4-Lite outputs                         ``lite_clk``  out  1,000       1,294.9     42.7
-``scan_en``, ``scan_in``                  ``core_clk``  in   550         379.3       13.5
-``scan_out``                              ``core_clk``  out  600         252.9       75.6
+``lite_phase``                            ``core_clk``  out  600         379.3       94.6
+``irq``                                   ``core_clk``  out  500         468.0       105.3
+AXI4-Lite inputs                          ``lite_clk``  in   1,100       861.9       20.5
+AXI4-Lite outputs                         ``lite_clk``  out  1,000       1,305.0     34.9
+``scan_en``, ``scan_in``                  ``core_clk``  in   550         369.3       11.2
+``scan_out``                              ``core_clk``  out  600         254.2       72.8
 ========================================  ============  ===  ==========  ==========  =========
 
 ``rst_n`` and ``s_axil_aresetn`` are asynchronous. Each reaches only the clear
 of its reset synchronizer, within 1,250 ps and 2,500 ps, and the paths meet
-these bounds with 1,121.9 ps and 2,440.6 ps to spare at SS. ``test_mode`` is
-static and has no delay. The registers on port paths lie within 16.6 ps
-(``core_clk``) and 17.2 ps (``lite_clk``) of the mean arrival at SS.
+these bounds with 1,125.3 ps and 2,440.6 ps to spare at SS. ``test_mode`` is
+static and has no delay. The registers on port paths lie within 30.0 ps
+(``core_clk``) and 17.0 ps (``lite_clk``) of the mean arrival at SS, against
+the specification's 62.5 ps and 125 ps (sign-off's port skew).
 
 
 5. Resets
@@ -303,7 +307,7 @@ The block's supply pins are its M7 straps, where the processor's grid lands
 from above. There are 20 VDD and 20 VSS straps, each 0.544 um wide and running
 from y = 2.151 um to 145.809 um. The VSS straps lie at x = 3.780 + 10.8 k um
 and the VDD straps at x = 6.484 + 10.8 k um, for k from 0 to 19, as read from
-the ``full3-eco`` database. The grid, as the flow's grid script builds it, is
+the final database of ``eco-2``. The grid, as the flow's grid script builds it, is
 listed below.
 
 =======  ===================================  ==========  ==========  ==========
@@ -329,14 +333,14 @@ TT. The block is one level and takes the whole 2.5%, so drops in the
 processor's grid above the M7 straps add to the figures below. The check
 assumes 2.0 mW for each of the twelve 256x64 macros and 1.0 mW for each of
 the three smaller ones, 27.0 mW in all, together with the logic power at the
-activity of the bench's sustained workload. The results of sign-off on
-``full3-eco`` (run ``full-3``) at TT are listed below.
+activity of the bench's sustained workload. The results of sign-off on the
+final database of ``eco-2`` at TT are listed below.
 
 =====================================  ==========================
 Figure                                 Value
 =====================================  ==========================
-Worst drop, VDD                        6.77 mV (0.97%)
-Worst drop, VSS                        5.17 mV (0.74%)
+Worst drop, VDD                        6.83 mV (0.98%)
+Worst drop, VSS                        5.13 mV (0.73%)
 Power in the check                     80.5 mW
 Of which on the macros                 61.2 mW
 =====================================  ==========================
@@ -359,9 +363,9 @@ Capture is not a signed-off mode.
 Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan flip-flops
 have an inverted output only, so each flip-flop stage inverts, while the
 lockup latches do not. The reset synchronizers, the five AXI4-Lite handshake
-flip-flops and the spare flip-flops are not in a chain. The chains of
-``full3-eco`` (run ``full-3``) are listed below, as counted from the flow's
-chain list.
+flip-flops and the spare flip-flops are not in a chain. The chains of the
+final database of ``eco-2`` are listed below, as counted from the flow's chain
+list.
 
 =================  ===========  ==============
 Chains             Flip-flops   Lockup latches
@@ -376,11 +380,16 @@ Chains             Flip-flops   Lockup latches
 The chains hold 4,783 flip-flops and 8 lockup latches. A lockup latch sits
 where a chain passes between the ``core_clk`` and ``lite_clk`` registers. A
 full shift takes 299 cycles, 2.99 us at 100 MHz. The scan shift simulation
-flushed all 16 chains of the final netlist of ``full3-eco``. In shift mode
-every port has 3.0 ns for inputs and outputs. There the worst ``scan_in``
-slack is 6,678.8 ps for setup at SS and 14.5 ps for hold at FF, and the worst
-``scan_out`` slack 6,603.4 ps and 74.6 ps, from sign-off's timing of
-``full3-eco``.
+flushed all 16 chains of the final netlist of ``eco-2``. In shift mode every
+port has 3.0 ns for inputs and outputs. There the worst ``scan_in`` slack is
+6,670.5 ps for setup at SS and 11.2 ps for hold at FF, and the worst
+``scan_out`` slack 6,603.0 ps and 72.7 ps, from sign-off's timing of the
+final database of ``eco-2`` as listed by ``flow/port_figures.py``. The
+block's worst hold slack in shift mode is 4.2 ps at FF, on a path inside the
+block (the AXI4-Lite write data register into the table write data register).
+Inside the block, hold at FF has 9.9 ps in functional mode and 4.2 ps in
+shift mode, so a top that times the block flat, with its own parasitics at
+the pins, should check these paths again.
 
 
 8. Revision B
@@ -438,8 +447,8 @@ port figures of these notes are those of revision A.
 
 The SRAM macros have a typical view only, which is read at every corner with
 10% derates. The figures that rest on these views are estimates, and they are
-listed below with the slacks of sign-off's timing of ``full3-eco`` (run
-``full-3``).
+listed below with the slacks of sign-off's timing of the final database of
+``eco-2``, as listed by ``flow/port_figures.py``.
 
 .. list-table::
    :header-rows: 1
@@ -448,10 +457,11 @@ listed below with the slacks of sign-off's timing of ``full3-eco`` (run
    * - Figure
      - Where it rests on the typical-only views
    * - Slack on paths into and out of the macros
-     - The worst such setup slack is 56.1 ps at SS, an operand macro read into
-       unpack. The design's worst setup slack at TT (313.5 ps) is such a path.
-       The worst hold slack at a macro is 12.5 ps at FF, on a result macro's
-       address, 0.8 ps above the design's worst.
+     - The worst such setup slack is 34.7 ps at SS, an operand macro's read
+       data into unpack. The design's worst setup slack at TT (304.9 ps) is
+       such a path. The worst hold slack at a macro is 9.9 ps at FF, on an
+       operand macro's write data, and it is the design's worst hold slack in
+       functional mode.
    * - The table read in the return cycle
      - 218 ps after the clock edge in the typical view, about 240 ps with the
        derate (specification, section 13.2).
