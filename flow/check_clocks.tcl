@@ -31,7 +31,7 @@ set_propagated_clock [all_clocks]
 
 # Parasitics from a SPEF, from global routes, or estimated from placement
 if {[info exists ::env(CLOCK_CHECK_SPEF)] && $::env(CLOCK_CHECK_SPEF) ne ""} {
-  read_spef $::env(CLOCK_CHECK_SPEF)
+  read_annotated_spef $::env(CLOCK_CHECK_SPEF)
 } elseif {[info exists ::env(CLOCK_CHECK_GLOBAL_ROUTES)] && $::env(CLOCK_CHECK_GLOBAL_ROUTES)} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -global_routing

@@ -23,17 +23,7 @@ foreach name {CLOCK_FIGURES_ODB CLOCK_FIGURES_SDC CLOCK_FIGURES_SPEF CLOCK_FIGUR
 foreach file $::env(CLOCK_FIGURES_LIB_FILES) { read_liberty $file }
 read_db $::env(CLOCK_FIGURES_ODB)
 
-# The reader ignores the file's *DIVIDER, and sign-off's extraction writes |,
-# so the divider is taken from the header for the read and then restored
-set divider /
-set spef [open $::env(CLOCK_FIGURES_SPEF)]
-for {set line 0} {$line < 20 && [gets $spef text] >= 0} {incr line} {
-  regexp {^\*DIVIDER\s+(\S)} $text -> divider
-}
-close $spef
-sta::set_path_divider $divider
-read_spef $::env(CLOCK_FIGURES_SPEF)
-sta::set_path_divider /
+read_annotated_spef $::env(CLOCK_FIGURES_SPEF)
 
 read_sdc $::env(CLOCK_FIGURES_SDC)
 set_propagated_clock [all_clocks]

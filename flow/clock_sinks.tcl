@@ -77,3 +77,63 @@ proc drive_clk_by_transition {} {
   sta::worst_slack_cmd max
   return $transitions
 }
+
+# Reads a SPEF and fails unless every driver with a load has its full
+# parasitics. A SPEF whose names miss the database's (sign-off's extraction of
+# its own copy read onto the flow's database, say) is otherwise read with a
+# warning a net, and the clock figures come out early without a word.
+# The reader ignores the file's *DIVIDER, and sign-off's extraction writes |,
+# so the divider is taken from the header for the read and then restored.
+proc read_annotated_spef {path} {
+  set divider /
+  set spef [open $path]
+  for {set line 0} {$line < 20 && [gets $spef text] >= 0} {incr line} {
+    regexp {^\*DIVIDER\s+(\S)} $text -> divider
+  }
+  close $spef
+  sta::set_path_divider $divider
+  read_spef $path
+  sta::set_path_divider /
+
+  # Drivers without parasitics, then those with a part of them. Undriven
+  # nets, unused inputs and the outputs of spare and dummy cells have no
+  # load and no wire, so only drivers with a load count.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set block   [ord::get_db_block]
+  set section ""
+  set found   {}
+  set missing {}
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section $kind
+      dict set found $kind $count
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} continue
+    if {$section eq ""} { fail "unread line in the parasitics annotation report: $line" }
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      set port [$block findBTerm $name]
+      if {$port eq "NULL"} { fail "annotation report names $name, which is neither a pin nor a port" }
+      set net [$port getNet]
+    }
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach load [$net getITerms] { if {[$load isInputSignal]} { incr loads } }
+    foreach load [$net getBTerms] { if {[$load getIoType] eq "OUTPUT"} { incr loads } }
+    if {$loads > 0 || $section eq "partially unannotated"} { lappend missing "$name ($section)" }
+  }
+  foreach kind {unannotated "partially unannotated"} {
+    if {![dict exists $found $kind]} { fail "the parasitics annotation report has no count of $kind drivers" }
+  }
+  if {[llength $missing]} {
+    fail "[llength $missing] loaded drivers lack parasitics from $path, first [lrange $missing 0 2]"
+  }
+  puts "Parasitics from $path on every loaded driver\
+        ([dict get $found unannotated] unloaded drivers without any)"
+}
