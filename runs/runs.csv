@@ -15,3 +15,5 @@ tree-3,a9c5fba,global route from full-3 placement (leaf and root buffers),,,,0,,
 full-4,a9c5fba,make signoff in a clean clone (SIGNOFF FAIL: electrical),10.6,0,4.1,0,0,8653.8,70017,2.37,2026-12-22-full-4.rst
 eco-2,99b07fb,ECO stage and sign-off on full-4 routed database (SIGNOFF PASS),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-full-4.rst
 revb-1,99b07fb,revision B ECO and sign-off on eco-2 (SIGNOFF PASS; 4 spare gates and 1 flop),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-revb-1.rst
+release-3,6d81106,make signoff in a clean clone: both revisions (SIGNOFF PASS and SIGNOFF PASS),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-release-4.rst
+release-4,3bf444c,make signoff in a clean clone: both revisions (SIGNOFF PASS and SIGNOFF PASS; release 1.0),6.2,0,4.2,0,0,8654.5,70017,2.37,2026-12-22-release-4.rst
