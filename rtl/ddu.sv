@@ -50,8 +50,9 @@ module ddu (
   logic            core_reset_sync;
   logic            core_reset;
   logic            core_reset_next;
+  logic            lite_reset_sync;
   logic            lite_reset;
-  logic            lite_reset_core_next;
+  logic            lite_reset_core;
   logic            axil_clear;
 
   // Register file
@@ -153,19 +154,21 @@ module ddu (
     .clk       (lite_clk),
     .reset_n   (s_axil_aresetn),
     .test_mode (test_mode),
-    .reset     (lite_reset)
+    .reset     (lite_reset_sync)
   );
 
   ddu_reset_control u_reset_control (
-    .clk                  (clk),
-    .test_mode            (test_mode),
-    .core_reset_sync      (core_reset_sync),
-    .lite_reset           (lite_reset),
-    .lite_tick            (lite_tick),
-    .core_reset           (core_reset),
-    .core_reset_next      (core_reset_next),
-    .lite_reset_core_next (lite_reset_core_next),
-    .axil_clear           (axil_clear)
+    .clk             (clk),
+    .lite_clk        (lite_clk),
+    .test_mode       (test_mode),
+    .core_reset_sync (core_reset_sync),
+    .lite_reset_sync (lite_reset_sync),
+    .lite_tick       (lite_tick),
+    .core_reset      (core_reset),
+    .core_reset_next (core_reset_next),
+    .lite_reset      (lite_reset),
+    .lite_reset_core (lite_reset_core),
+    .axil_clear      (axil_clear)
   );
 
   // ----------------------------------------------------------------------
@@ -251,7 +254,7 @@ module ddu (
     .clk                  (clk),
     .core_reset           (core_reset),
     .core_reset_next      (core_reset_next),
-    .lite_reset_core_next (lite_reset_core_next),
+    .lite_reset_core      (lite_reset_core),
     .scan_en              (scan_en),
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),

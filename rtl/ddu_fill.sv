@@ -6,7 +6,7 @@ module ddu_fill (
   input  logic             clk,
   input  logic             core_reset,
   input  logic             core_reset_next,
-  input  logic             lite_reset_core_next,
+  input  logic             lite_reset_core,
   input  logic             scan_en,
 
   input  logic             fill_valid,
@@ -95,10 +95,11 @@ module ddu_fill (
   assign half_taken[0] = operand_full[0] | (fill_complete & ~wr_half);
   assign half_taken[1] = operand_full[1] | (fill_complete & wr_half);
 
-  // Registered, so it is formed from the state after this edge, including
-  // the resets that take effect at it.
+  // Registered, so it is formed from the state after this edge. It falls at
+  // the edge at which core_reset rises, and one edge after lite_reset_core
+  // rises, since the lite reset does not reset the fill.
   assign ready_next = ~core_reset_next
-                    & ~lite_reset_core_next
+                    & ~lite_reset_core
                     & (filling_next | (~half_taken[half_next] & control_enable));
 
   always_ff @(posedge clk) begin

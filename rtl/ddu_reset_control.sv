@@ -1,32 +1,48 @@
 // ----------------------------------------------------------------------
-// ddu_reset_control.sv    core resets and AXI4-Lite hold
+// ddu_reset_control.sv    core resets, lite reset stage and AXI4-Lite hold
 // ----------------------------------------------------------------------
+
+// Both synchronizer outputs are asserted asynchronously, so the first
+// flip-flop behind each can go metastable when it samples the assertion.
+// Each first stage feeds its next stage only, and every other register takes
+// the reset from the second stage or later.
 
 module ddu_reset_control (
   input  logic clk,
+  input  logic lite_clk,
   input  logic test_mode,
   input  logic core_reset_sync,
-  input  logic lite_reset,
+  input  logic lite_reset_sync,
   input  logic lite_tick,
   output logic core_reset,
   output logic core_reset_next,
-  output logic lite_reset_core_next,
+  output logic lite_reset,
+  output logic lite_reset_core,
   output logic axil_clear
 );
 
-  logic lite_reset_core;
+  logic core_reset_first;
+  logic lite_reset_core_first;
   logic axil_hold;
 
   // Core reset, asserted and released on core_clk
+  // core_reset_next is the second stage and clears the port registers one
+  // edge before core_reset, the third stage, resets the core logic.
   always_ff @(posedge clk) begin
-    core_reset_next <= core_reset_sync;
-    core_reset      <= core_reset_next;
+    core_reset_first <= core_reset_sync;
+    core_reset_next  <= core_reset_first;
+    core_reset       <= core_reset_next;
+  end
+
+  // Lite reset, asserted and released on lite_clk
+  always_ff @(posedge lite_clk) begin
+    lite_reset <= lite_reset_sync;
   end
 
   // Lite reset seen by the core domain
   always_ff @(posedge clk) begin
-    lite_reset_core_next <= lite_reset;
-    lite_reset_core      <= lite_reset_core_next;
+    lite_reset_core_first <= lite_reset_sync;
+    lite_reset_core       <= lite_reset_core_first;
   end
 
   // AXI4-Lite handshake clear
