@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// ddu_reset_control.sv    core resets, lite reset stage and AXI4-Lite hold
+// ddu_reset_control.sv    reset stages and AXI4-Lite hold
 // ----------------------------------------------------------------------
 
 // Both synchronizer outputs are asserted asynchronously, so the first
@@ -22,6 +22,7 @@ module ddu_reset_control (
 );
 
   logic core_reset_first;
+  logic lite_reset_first;
   logic lite_reset_core_first;
   logic axil_hold;
 
@@ -36,7 +37,8 @@ module ddu_reset_control (
 
   // Lite reset, asserted and released on lite_clk
   always_ff @(posedge lite_clk) begin
-    lite_reset <= lite_reset_sync;
+    lite_reset_first <= lite_reset_sync;
+    lite_reset       <= lite_reset_first;
   end
 
   // Lite reset seen by the core domain
