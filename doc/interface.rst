@@ -628,9 +628,12 @@ directly.
 
 Each reset is asserted asynchronously at its port and released through a
 two-stage synchronizer in its own domain. The core synchronizer is followed by
-two more ``core_clk`` stages, so the core domain enters and leaves reset on
-``core_clk`` edges. The lite registers take their reset at ``lite_clk`` edges,
-and the core domain sees the lite reset through two ``core_clk`` stages.
+three more ``core_clk`` stages, so the core domain enters and leaves reset on
+``core_clk`` edges. The port registers take the core reset from the second of
+these stages, one edge before the core logic. The lite synchronizer is followed
+by one ``lite_clk`` stage, from which the lite registers take their reset, and
+the core domain sees the lite reset through two ``core_clk`` stages behind the
+lite synchronizer.
 
 The events at the ports are listed below. Edge ``n`` is the ``n``-th rising
 edge of ``clk`` after the port changes. An event at edge ``n`` is seen just
@@ -646,51 +649,51 @@ close to an edge.
      - Edge
      - Event
    * - ``rst_n`` falls
-     - 1 or 2
+     - 2 or 3
      - Last rising edge of ``lite_clk`` before the reset.
    * -
-     - 2
+     - 3
      - The core domain enters reset. ``fill_ready``, ``drain_valid``, ``irq``
        and ``lite_phase`` fall.
    * -
-     - 3
+     - 4
      - The five AXI4-Lite handshake outputs (``awready``, ``wready``,
        ``bvalid``, ``arready``, ``rvalid``) are cleared, asynchronously by
        ``axil_hold``. ``drain_data`` is cleared.
    * - ``rst_n`` rises
-     - 4
+     - 5
      - The core domain leaves reset. ``lite_phase`` rises, and ``fill_ready``
        rises when CONTROL.ENABLE is 1 and the lite domain is not in reset.
    * -
-     - 5
+     - 6
      - First rising edge of ``lite_clk``. The first fill beat can transfer.
    * -
-     - 7
+     - 8
      - The handshake outputs are restored (second ``lite_clk`` edge after the
        core domain leaves reset).
    * - ``s_axil_aresetn`` falls
-     - 1 or 2
-     - At the first ``lite_clk`` edge, or the next one when the fall is too
-       close to it, the lite registers take their reset values and the
-       handshake outputs fall.
-   * -
-     - 2
-     - ``fill_ready`` falls, so a fill beat can still transfer at edges 1
-       and 2, or up to edge 3 when the change is too close to an edge.
-   * -
      - 3
-     - ``axil_hold`` also holds the handshake outputs clear.
+     - ``fill_ready`` falls, so a fill beat can still transfer at edges 1 to
+       3, or up to edge 4 when the change is too close to an edge. The
+       handshake outputs are cleared, asynchronously by ``axil_hold``.
+   * -
+     - 3 or 4
+     - At the second ``lite_clk`` edge, or the third when the fall is too
+       close to an edge, the lite registers take their reset values.
+   * -
+     - 4 or 5
+     - ``irq`` falls, one edge after IRQ_ENABLE takes its reset value.
    * - ``s_axil_aresetn`` rises
      - ``L``
-     - The lite domain leaves reset at the second ``lite_clk`` edge after the
-       rise, or the third when the rise is too close to an edge. This edge is
+     - The lite domain leaves reset at the third ``lite_clk`` edge after the
+       rise, or the fourth when the rise is too close to an edge. This edge is
        called ``L``.
    * -
-     - ``L + 2``
+     - ``L + 1``
      - ``fill_ready`` may rise again (section 9.3).
    * -
-     - ``L + 4``
-     - The handshake outputs are restored (second ``lite_clk`` edge after
+     - ``L + 2``
+     - The handshake outputs are restored (first ``lite_clk`` edge after
        ``L``).
 
 The hold on the handshake outputs is released only at a ``core_clk`` edge that
@@ -737,7 +740,7 @@ given below.
 
 After the reset ``fill_ready`` rises at the edge at which the core domain
 leaves reset, when CONTROL.ENABLE is 1, so the first beat can transfer at the
-fifth edge after ``rst_n`` rises (section 9.1).
+sixth edge after ``rst_n`` rises (section 9.1).
 
 9.3 Lite reset alone
 --------------------
@@ -760,7 +763,7 @@ given below.
        are kept and go on accumulating, and the tables keep their contents.
    * - Fill
      - ``fill_ready`` is low while the core domain sees the lite reset, from
-       the second edge after ``s_axil_aresetn`` falls, or the third when the
+       the third edge after ``s_axil_aresetn`` falls, or the fourth when the
        fall is too close to an edge. A half being filled keeps its latched
        length and mode, and takes its remaining beats after the reset. A new
        half needs CONTROL.ENABLE to be written 1 again.
@@ -778,9 +781,9 @@ ROUNDING_MODE as they are at that edge, either the previous or the reset values
 -----------------------------
 
 A transfer offered in the first cycle after a reset ends at its port is not
-accepted at once, because the synchronizer stages hold the domain in reset for
-some cycles more. It waits with its valid held and is accepted when the ready
-rises, as follows.
+accepted at once, because the synchronizer and the reset stages behind it hold
+the domain in reset for some cycles more. It waits with its valid held and is
+accepted when the ready rises, as follows.
 
 - A fill beat after a core reset is accepted once ``fill_ready`` rises, as the
   first beat of half 0, with the kept BATCH_LENGTH and ROUNDING_MODE.

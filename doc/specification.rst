@@ -58,7 +58,7 @@ Unit                     Module                  Function
 =======================  ======================  ==================================================
 Clock entry              ``ddu_clock_entry``     divider, test clock multiplexer
 Reset synchronizers      ``ddu_reset_sync``      one for each functional domain
-Reset control            ``ddu_reset_control``   core reset stages, lite reset seen by core, hold
+Reset control            ``ddu_reset_control``   core and lite reset stages, hold
 AXI4-Lite slave          ``ddu_axil``            channel handshakes and responses
 Register file            ``ddu_regs``            registers, table windows, flag clears
 Fill                     ``ddu_fill``            fill stream into the filling half
@@ -780,21 +780,38 @@ mode. The internal resets are derived as below.
 =====================  =========================================================
 Reset                  Derivation
 =====================  =========================================================
-``core_reset``         core synchronizer output through two more ``core_clk``
-                       flip-flops, so it asserts and releases synchronously
-``lite_reset``         lite synchronizer output
-``lite_reset_core``    ``lite_reset`` through two ``core_clk`` flip-flops
+``core_reset``         core synchronizer output through three more ``core_clk``
+                       flip-flops (``core_reset_first``, ``core_reset_next``,
+                       ``core_reset``), so it asserts and releases synchronously
+``core_reset_next``    second of those flip-flops, one edge ahead of
+                       ``core_reset``
+``lite_reset``         lite synchronizer output through one ``lite_clk``
+                       flip-flop
+``lite_reset_core``    lite synchronizer output through two ``core_clk``
+                       flip-flops (``lite_reset_core_first``,
+                       ``lite_reset_core``)
 ``axil_hold``          ``core_clk`` flip-flop of ``core_reset | lite_reset_core``,
                        held through a ``lite_tick`` cycle so that it is released
                        only on a core edge without a lite edge, forced inactive
                        in test mode
 =====================  =========================================================
 
+Both synchronizer outputs are asserted asynchronously, so the first flip-flop
+behind each can go metastable when it samples the assertion. The first
+``core_clk`` flip-flops, ``core_reset_first`` and ``lite_reset_core_first``,
+therefore feed only their next stage. In the lite domain the first flip-flop is
+``lite_reset`` itself, whose next stage is the lite registers, so a late
+resolution can put off the reset of some of them by one ``lite_clk`` edge.
+
 All core logic and the divider use ``core_reset`` as a synchronous reset, and
-lite registers use ``lite_reset``. The five AXI4-Lite handshake output
-flip-flops (``awready``, ``wready``, ``bvalid``, ``arready``, ``rvalid``) also
-have an asynchronous clear from ``axil_hold``. They and the synchronizers are
-the only flip-flops with an asynchronous reset.
+lite registers use ``lite_reset``. The port registers ``fill_ready``,
+``drain_valid``, ``irq`` and ``lite_phase``, with ``lite_tick``, take the core
+reset from ``core_reset_next``, one edge before ``core_reset`` resets the core
+logic, so no port accepts a transfer while the logic behind it is in reset.
+The five AXI4-Lite handshake output flip-flops (``awready``, ``wready``,
+``bvalid``, ``arready``, ``rvalid``) also have an asynchronous clear from
+``axil_hold``. They and the synchronizers are the only flip-flops with an
+asynchronous reset.
 
 A core reset alone holds ``div_q`` at 0, so ``lite_clk`` stops and the lite
 registers keep their values. The clock starts in a fixed phase when the core
