@@ -264,9 +264,13 @@ transfer are listed below.
 ==========================================  ==========  ==================================================
 Output                                      Reset to 0  Held while its valid is low
 ==========================================  ==========  ==================================================
-``drain_data``                              core reset  the last quotient offered
-``s_axil_rdata``, ``s_axil_rresp``          lite reset  the data and response of the last read
-``s_axil_bresp``                            lite reset  the response of the last write
+``drain_data``                              core reset  the last quotient offered, outside a core reset
+``s_axil_rdata``, ``s_axil_rresp``          lite reset  the data and response of the last read, or from
+                                                        edge 6 after a core reset (section 9.1) those of
+                                                        the read answered at edge 8
+``s_axil_bresp``                            lite reset  the response of the last write, or from edge 6
+                                                        after a core reset that of the write answered at
+                                                        edge 8
 ==========================================  ==========  ==================================================
 
 
@@ -325,7 +329,9 @@ cleared.
 A full batch takes 5,120 cycles of computing and 512 cycles of filling, so in
 steady operation ``fill_ready`` is low most of the time. A half is computed only
 when the matching result half is free (section 4). A drain that stops
-therefore stops the computing after at most one more batch, and then the fill.
+therefore stops the computing after at most one more batch, and then the fill,
+for batches of four pairs or more. Shorter batches can take up to seven halves
+before the fill stops.
 
 
 4. Drain stream
@@ -380,8 +386,9 @@ quotient transfers 41 to 43 cycles after the fill beat, and never later than
 --------------
 
 With the fill and the drain keeping up, the unit writes one result every 10
-core cycles over back-to-back batches, without a gap at batch boundaries. Any
-rounding mode may change between batches.
+core cycles over back-to-back batches of three pairs or more, without a gap at
+batch boundaries. Batches of one and two pairs take about 20.5 and 12.2 cycles
+a divide. Any rounding mode may change between batches.
 
 
 6. Interrupt
@@ -437,7 +444,9 @@ The rules below hold in every register and window.
 - Bits outside a register's fields read 0 and are ignored on a write, except
   in BATCH_LENGTH.
 - A table entry write (a SEED word, or a high word of POWER or RECIPROCAL)
-  while STATUS.BUSY is 1 is refused with SLVERR and the entry is unchanged.
+  is refused with SLVERR and the entry is unchanged when STATUS.BUSY is 1.
+  BUSY is judged when the write is served, which can be some cycles after its
+  acceptance (section 7.1).
 - A write to the low word of a POWER or RECIPROCAL entry stores WDATA in
   TABLE_HOLD and is always accepted with OKAY. A write to the high word commits
   ``{WDATA, TABLE_HOLD}`` to the entry. The low word must therefore be written
@@ -729,11 +738,13 @@ given below.
    * - AXI4-Lite
      - ``lite_clk`` stops and the handshake outputs are low. A transfer
        accepted before the reset stays accepted, and a pending B or R response
-       is given again after the reset with the same response and data. A
-       transfer not yet accepted waits.
+       is given again after the reset with the same response and data. A read
+       accepted before the reset and not yet answered completes at the first
+       ``lite_clk`` edge after it (edge 6 of section 9.1). A transfer not yet
+       accepted waits.
    * - Table access in progress
-     - The access is repeated after the reset. A write leaves the new value in
-       the entry and is answered OKAY, and a read returns the entry.
+     - The access is repeated after the reset. A write is answered as in
+       section 7.2, and a read returns the entry.
    * - Phase
      - ``lite_phase`` is low, and marks the new phase of ``lite_clk`` after
        the reset.
@@ -834,6 +845,10 @@ Where the order is free, either outcome shown may occur and both are correct.
      - Order free. The write is refused, or it is performed and may or may not
        be seen by that batch. Firmware loads the tables with CONTROL.ENABLE at
        0 and no batch in flight to avoid it.
+   * - Table entry write whose acceptance and response lie on both sides of a
+       change of BUSY, including its clearing by a core reset
+     - Order free. The write is refused with the entry unchanged, or it is
+       performed and answered OKAY.
    * - Table read while a batch is computed
      - Allowed. The datapath has priority on the macro, and the read returns
        the entry's word after a wait.

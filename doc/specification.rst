@@ -22,18 +22,19 @@ registers are specified in the interface specification.
 
 The main figures of the unit are listed below.
 
-=======================================  =====================================
+=======================================  ====================================================
 Item                                     Value
-=======================================  =====================================
+=======================================  ====================================================
 Core clock                               800 MHz (1.25 ns)
 AXI4-Lite clock                          400 MHz, core clock divided by two
 Scan shift clock                         100 MHz
-Sustained throughput                     one divide per 10 core cycles
+Sustained throughput                     one divide per 10 core cycles, over back-to-back
+                                         batches of three pairs or more
 Latency, operand read to result write    36 to 38 cycles, 40 required
 Batch length                             1 to 512 operand pairs
 Standard cells                           62,004 at synthesis (section 1.3)
 SRAM macros                              15
-=======================================  =====================================
+=======================================  ====================================================
 
 A divide is ten passes through the multiplier. The pass loop is three register
 stages long, so one divide context issues a pass every third cycle and needs
@@ -627,8 +628,8 @@ starts a half only when the matching result half is free, that is when every
 result of its previous batch has been read out of the result store by the
 drain. An operand half is free again when all its pairs have been read. The
 first divide of a batch may enter a context while the last divides of the
-previous batch are still in the other two, so batches follow each other
-without a bubble.
+previous batch are still in the other two, so batches of three pairs or more
+follow each other without a bubble.
 
 9.2 Results and drain
 ---------------------
