@@ -264,9 +264,13 @@ transfer are listed below.
 ==========================================  ==========  ==================================================
 Output                                      Reset to 0  Held while its valid is low
 ==========================================  ==========  ==================================================
-``drain_data``                              core reset  the last quotient offered
-``s_axil_rdata``, ``s_axil_rresp``          lite reset  the data and response of the last read
-``s_axil_bresp``                            lite reset  the response of the last write
+``drain_data``                              core reset  the last quotient offered, outside a core reset
+``s_axil_rdata``, ``s_axil_rresp``          lite reset  the data and response of the last read, or from
+                                                        edge 6 after a core reset (section 9.1) those of
+                                                        the read answered at edge 8
+``s_axil_bresp``                            lite reset  the response of the last write, or from edge 6
+                                                        after a core reset that of the write answered at
+                                                        edge 8
 ==========================================  ==========  ==================================================
 
 
@@ -325,7 +329,9 @@ cleared.
 A full batch takes 5,120 cycles of computing and 512 cycles of filling, so in
 steady operation ``fill_ready`` is low most of the time. A half is computed only
 when the matching result half is free (section 4). A drain that stops
-therefore stops the computing after at most one more batch, and then the fill.
+therefore stops the computing after at most one more batch, and then the fill,
+for batches of four pairs or more. Shorter batches can take up to seven halves
+before the fill stops.
 
 
 4. Drain stream
@@ -380,8 +386,9 @@ quotient transfers 41 to 43 cycles after the fill beat, and never later than
 --------------
 
 With the fill and the drain keeping up, the unit writes one result every 10
-core cycles over back-to-back batches, without a gap at batch boundaries. Any
-rounding mode may change between batches.
+core cycles over back-to-back batches of three pairs or more, without a gap at
+batch boundaries. Batches of one and two pairs take about 20.5 and 12.2 cycles
+a divide. Any rounding mode may change between batches.
 
 
 6. Interrupt
@@ -437,7 +444,9 @@ The rules below hold in every register and window.
 - Bits outside a register's fields read 0 and are ignored on a write, except
   in BATCH_LENGTH.
 - A table entry write (a SEED word, or a high word of POWER or RECIPROCAL)
-  while STATUS.BUSY is 1 is refused with SLVERR and the entry is unchanged.
+  is refused with SLVERR and the entry is unchanged when STATUS.BUSY is 1.
+  BUSY is judged when the write is served, which can be some cycles after its
+  acceptance (section 7.1).
 - A write to the low word of a POWER or RECIPROCAL entry stores WDATA in
   TABLE_HOLD and is always accepted with OKAY. A write to the high word commits
   ``{WDATA, TABLE_HOLD}`` to the entry. The low word must therefore be written
@@ -628,9 +637,12 @@ directly.
 
 Each reset is asserted asynchronously at its port and released through a
 two-stage synchronizer in its own domain. The core synchronizer is followed by
-two more ``core_clk`` stages, so the core domain enters and leaves reset on
-``core_clk`` edges. The lite registers take their reset at ``lite_clk`` edges,
-and the core domain sees the lite reset through two ``core_clk`` stages.
+three more ``core_clk`` stages, so the core domain enters and leaves reset on
+``core_clk`` edges. The port registers take the core reset from the second of
+these stages, one edge before the core logic. The lite synchronizer is followed
+by one ``lite_clk`` stage, from which the lite registers take their reset, and
+the core domain sees the lite reset through two ``core_clk`` stages behind the
+lite synchronizer.
 
 The events at the ports are listed below. Edge ``n`` is the ``n``-th rising
 edge of ``clk`` after the port changes. An event at edge ``n`` is seen just
@@ -646,51 +658,51 @@ close to an edge.
      - Edge
      - Event
    * - ``rst_n`` falls
-     - 1 or 2
+     - 2 or 3
      - Last rising edge of ``lite_clk`` before the reset.
    * -
-     - 2
+     - 3
      - The core domain enters reset. ``fill_ready``, ``drain_valid``, ``irq``
        and ``lite_phase`` fall.
    * -
-     - 3
+     - 4
      - The five AXI4-Lite handshake outputs (``awready``, ``wready``,
        ``bvalid``, ``arready``, ``rvalid``) are cleared, asynchronously by
        ``axil_hold``. ``drain_data`` is cleared.
    * - ``rst_n`` rises
-     - 4
+     - 5
      - The core domain leaves reset. ``lite_phase`` rises, and ``fill_ready``
        rises when CONTROL.ENABLE is 1 and the lite domain is not in reset.
    * -
-     - 5
+     - 6
      - First rising edge of ``lite_clk``. The first fill beat can transfer.
    * -
-     - 7
+     - 8
      - The handshake outputs are restored (second ``lite_clk`` edge after the
        core domain leaves reset).
    * - ``s_axil_aresetn`` falls
-     - 1 or 2
-     - At the first ``lite_clk`` edge, or the next one when the fall is too
-       close to it, the lite registers take their reset values and the
-       handshake outputs fall.
-   * -
-     - 2
-     - ``fill_ready`` falls, so a fill beat can still transfer at edges 1
-       and 2, or up to edge 3 when the change is too close to an edge.
-   * -
      - 3
-     - ``axil_hold`` also holds the handshake outputs clear.
+     - ``fill_ready`` falls, so a fill beat can still transfer at edges 1 to
+       3, or up to edge 4 when the change is too close to an edge. The
+       handshake outputs are cleared, asynchronously by ``axil_hold``.
+   * -
+     - 3 or 4
+     - At the second ``lite_clk`` edge, or the third when the fall is too
+       close to an edge, the lite registers take their reset values.
+   * -
+     - 4 or 5
+     - ``irq`` falls, one edge after IRQ_ENABLE takes its reset value.
    * - ``s_axil_aresetn`` rises
      - ``L``
-     - The lite domain leaves reset at the second ``lite_clk`` edge after the
-       rise, or the third when the rise is too close to an edge. This edge is
+     - The lite domain leaves reset at the third ``lite_clk`` edge after the
+       rise, or the fourth when the rise is too close to an edge. This edge is
        called ``L``.
    * -
-     - ``L + 2``
+     - ``L + 1``
      - ``fill_ready`` may rise again (section 9.3).
    * -
-     - ``L + 4``
-     - The handshake outputs are restored (second ``lite_clk`` edge after
+     - ``L + 2``
+     - The handshake outputs are restored (first ``lite_clk`` edge after
        ``L``).
 
 The hold on the handshake outputs is released only at a ``core_clk`` edge that
@@ -726,18 +738,20 @@ given below.
    * - AXI4-Lite
      - ``lite_clk`` stops and the handshake outputs are low. A transfer
        accepted before the reset stays accepted, and a pending B or R response
-       is given again after the reset with the same response and data. A
-       transfer not yet accepted waits.
+       is given again after the reset with the same response and data. A read
+       accepted before the reset and not yet answered completes at the first
+       ``lite_clk`` edge after it (edge 6 of section 9.1). A transfer not yet
+       accepted waits.
    * - Table access in progress
-     - The access is repeated after the reset. A write leaves the new value in
-       the entry and is answered OKAY, and a read returns the entry.
+     - The access is repeated after the reset. A write is answered as in
+       section 7.2, and a read returns the entry.
    * - Phase
      - ``lite_phase`` is low, and marks the new phase of ``lite_clk`` after
        the reset.
 
 After the reset ``fill_ready`` rises at the edge at which the core domain
 leaves reset, when CONTROL.ENABLE is 1, so the first beat can transfer at the
-fifth edge after ``rst_n`` rises (section 9.1).
+sixth edge after ``rst_n`` rises (section 9.1).
 
 9.3 Lite reset alone
 --------------------
@@ -760,7 +774,7 @@ given below.
        are kept and go on accumulating, and the tables keep their contents.
    * - Fill
      - ``fill_ready`` is low while the core domain sees the lite reset, from
-       the second edge after ``s_axil_aresetn`` falls, or the third when the
+       the third edge after ``s_axil_aresetn`` falls, or the fourth when the
        fall is too close to an edge. A half being filled keeps its latched
        length and mode, and takes its remaining beats after the reset. A new
        half needs CONTROL.ENABLE to be written 1 again.
@@ -778,9 +792,9 @@ ROUNDING_MODE as they are at that edge, either the previous or the reset values
 -----------------------------
 
 A transfer offered in the first cycle after a reset ends at its port is not
-accepted at once, because the synchronizer stages hold the domain in reset for
-some cycles more. It waits with its valid held and is accepted when the ready
-rises, as follows.
+accepted at once, because the synchronizer and the reset stages behind it hold
+the domain in reset for some cycles more. It waits with its valid held and is
+accepted when the ready rises, as follows.
 
 - A fill beat after a core reset is accepted once ``fill_ready`` rises, as the
   first beat of half 0, with the kept BATCH_LENGTH and ROUNDING_MODE.
@@ -831,6 +845,10 @@ Where the order is free, either outcome shown may occur and both are correct.
      - Order free. The write is refused, or it is performed and may or may not
        be seen by that batch. Firmware loads the tables with CONTROL.ENABLE at
        0 and no batch in flight to avoid it.
+   * - Table entry write whose acceptance and response lie on both sides of a
+       change of BUSY, including its clearing by a core reset
+     - Order free. The write is refused with the entry unchanged, or it is
+       performed and answered OKAY.
    * - Table read while a batch is computed
      - Allowed. The datapath has priority on the macro, and the read returns
        the entry's word after a wait.

@@ -22,18 +22,19 @@ registers are specified in the interface specification.
 
 The main figures of the unit are listed below.
 
-=======================================  =====================================
+=======================================  ====================================================
 Item                                     Value
-=======================================  =====================================
+=======================================  ====================================================
 Core clock                               800 MHz (1.25 ns)
 AXI4-Lite clock                          400 MHz, core clock divided by two
 Scan shift clock                         100 MHz
-Sustained throughput                     one divide per 10 core cycles
+Sustained throughput                     one divide per 10 core cycles, over back-to-back
+                                         batches of three pairs or more
 Latency, operand read to result write    36 to 38 cycles, 40 required
 Batch length                             1 to 512 operand pairs
 Standard cells                           62,004 at synthesis (section 1.3)
 SRAM macros                              15
-=======================================  =====================================
+=======================================  ====================================================
 
 A divide is ten passes through the multiplier. The pass loop is three register
 stages long, so one divide context issues a pass every third cycle and needs
@@ -58,7 +59,7 @@ Unit                     Module                  Function
 =======================  ======================  ==================================================
 Clock entry              ``ddu_clock_entry``     divider, test clock multiplexer
 Reset synchronizers      ``ddu_reset_sync``      one for each functional domain
-Reset control            ``ddu_reset_control``   core reset stages, lite reset seen by core, hold
+Reset control            ``ddu_reset_control``   core and lite reset stages, hold
 AXI4-Lite slave          ``ddu_axil``            channel handshakes and responses
 Register file            ``ddu_regs``            registers, table windows, flag clears
 Fill                     ``ddu_fill``            fill stream into the filling half
@@ -627,8 +628,8 @@ starts a half only when the matching result half is free, that is when every
 result of its previous batch has been read out of the result store by the
 drain. An operand half is free again when all its pairs have been read. The
 first divide of a batch may enter a context while the last divides of the
-previous batch are still in the other two, so batches follow each other
-without a bubble.
+previous batch are still in the other two, so batches of three pairs or more
+follow each other without a bubble.
 
 9.2 Results and drain
 ---------------------
@@ -780,21 +781,38 @@ mode. The internal resets are derived as below.
 =====================  =========================================================
 Reset                  Derivation
 =====================  =========================================================
-``core_reset``         core synchronizer output through two more ``core_clk``
-                       flip-flops, so it asserts and releases synchronously
-``lite_reset``         lite synchronizer output
-``lite_reset_core``    ``lite_reset`` through two ``core_clk`` flip-flops
+``core_reset``         core synchronizer output through three more ``core_clk``
+                       flip-flops (``core_reset_first``, ``core_reset_next``,
+                       ``core_reset``), so it asserts and releases synchronously
+``core_reset_next``    second of those flip-flops, one edge ahead of
+                       ``core_reset``
+``lite_reset``         lite synchronizer output through one ``lite_clk``
+                       flip-flop
+``lite_reset_core``    lite synchronizer output through two ``core_clk``
+                       flip-flops (``lite_reset_core_first``,
+                       ``lite_reset_core``)
 ``axil_hold``          ``core_clk`` flip-flop of ``core_reset | lite_reset_core``,
                        held through a ``lite_tick`` cycle so that it is released
                        only on a core edge without a lite edge, forced inactive
                        in test mode
 =====================  =========================================================
 
+Both synchronizer outputs are asserted asynchronously, so the first flip-flop
+behind each can go metastable when it samples the assertion. The first
+``core_clk`` flip-flops, ``core_reset_first`` and ``lite_reset_core_first``,
+therefore feed only their next stage. In the lite domain the first flip-flop is
+``lite_reset`` itself, whose next stage is the lite registers, so a late
+resolution can put off the reset of some of them by one ``lite_clk`` edge.
+
 All core logic and the divider use ``core_reset`` as a synchronous reset, and
-lite registers use ``lite_reset``. The five AXI4-Lite handshake output
-flip-flops (``awready``, ``wready``, ``bvalid``, ``arready``, ``rvalid``) also
-have an asynchronous clear from ``axil_hold``. They and the synchronizers are
-the only flip-flops with an asynchronous reset.
+lite registers use ``lite_reset``. The port registers ``fill_ready``,
+``drain_valid``, ``irq`` and ``lite_phase``, with ``lite_tick``, take the core
+reset from ``core_reset_next``, one edge before ``core_reset`` resets the core
+logic, so no port accepts a transfer while the logic behind it is in reset.
+The five AXI4-Lite handshake output flip-flops (``awready``, ``wready``,
+``bvalid``, ``arready``, ``rvalid``) also have an asynchronous clear from
+``axil_hold``. They and the synchronizers are the only flip-flops with an
+asynchronous reset.
 
 A core reset alone holds ``div_q`` at 0, so ``lite_clk`` stops and the lite
 registers keep their values. The clock starts in a fixed phase when the core
