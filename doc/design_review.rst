@@ -224,8 +224,8 @@ found six more cases. They are listed below with the fix chosen.
        divider and the synchronous resets of the core logic directly. An
        assertion within a cycle could clip a ``lite_clk`` pulse and reaches
        synchronous-reset flip-flops on an untimed path.
-     - Two more ``core_clk`` stages after the synchronizer, so ``core_reset``
-       asserts and releases synchronously.
+     - ``core_clk`` stages after the synchronizer, so ``core_reset`` asserts
+       and releases synchronously (specification, section 11.3).
      - ``test=resets`` with core resets in mid-traffic, and ``test=phase`` with
        releases at both core cycle parities. The bench changes ``rst_n`` at
        one point in the cycle only, so a fall at other points within the cycle

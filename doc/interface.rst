@@ -640,9 +640,9 @@ two-stage synchronizer in its own domain. The core synchronizer is followed by
 three more ``core_clk`` stages, so the core domain enters and leaves reset on
 ``core_clk`` edges. The port registers take the core reset from the second of
 these stages, one edge before the core logic. The lite synchronizer is followed
-by one ``lite_clk`` stage, from which the lite registers take their reset, and
-the core domain sees the lite reset through two ``core_clk`` stages behind the
-lite synchronizer.
+by two ``lite_clk`` stages, and the lite registers take their reset from the
+second. The core domain sees the lite reset through two ``core_clk`` stages
+behind the lite synchronizer.
 
 The events at the ports are listed below. Edge ``n`` is the ``n``-th rising
 edge of ``clk`` after the port changes. An event at edge ``n`` is seen just
@@ -686,20 +686,21 @@ close to an edge.
        3, or up to edge 4 when the change is too close to an edge. The
        handshake outputs are cleared, asynchronously by ``axil_hold``.
    * -
-     - 3 or 4
-     - At the second ``lite_clk`` edge, or the third when the fall is too
+     - 5 or 6
+     - At the third ``lite_clk`` edge, or the fourth when the fall is too
        close to an edge, the lite registers take their reset values.
    * -
-     - 4 or 5
+     - 6 or 7
      - ``irq`` falls, one edge after IRQ_ENABLE takes its reset value.
    * - ``s_axil_aresetn`` rises
      - ``L``
-     - The lite domain leaves reset at the third ``lite_clk`` edge after the
-       rise, or the fourth when the rise is too close to an edge. This edge is
+     - The lite domain leaves reset at the fourth ``lite_clk`` edge after the
+       rise, or the fifth when the rise is too close to an edge. This edge is
        called ``L``.
    * -
-     - ``L + 1``
-     - ``fill_ready`` may rise again (section 9.3).
+     - ``L - 1``
+     - ``fill_ready`` may rise again (section 9.3), since the core domain
+       sees the release one ``lite_clk`` cycle before the lite registers.
    * -
      - ``L + 2``
      - The handshake outputs are restored (first ``lite_clk`` edge after
@@ -785,8 +786,8 @@ given below.
        given.
 
 A first fill beat accepted before ``fill_ready`` falls latches BATCH_LENGTH and
-ROUNDING_MODE as they are at that edge, either the previous or the reset values
-(order free).
+ROUNDING_MODE as they were before the reset, because the lite registers take
+their reset at least one edge after ``fill_ready`` falls.
 
 9.4 First cycle after a reset
 -----------------------------

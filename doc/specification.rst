@@ -786,8 +786,8 @@ Reset                  Derivation
                        ``core_reset``), so it asserts and releases synchronously
 ``core_reset_next``    second of those flip-flops, one edge ahead of
                        ``core_reset``
-``lite_reset``         lite synchronizer output through one ``lite_clk``
-                       flip-flop
+``lite_reset``         lite synchronizer output through two ``lite_clk``
+                       flip-flops (``lite_reset_first``, ``lite_reset``)
 ``lite_reset_core``    lite synchronizer output through two ``core_clk``
                        flip-flops (``lite_reset_core_first``,
                        ``lite_reset_core``)
@@ -799,10 +799,8 @@ Reset                  Derivation
 
 Both synchronizer outputs are asserted asynchronously, so the first flip-flop
 behind each can go metastable when it samples the assertion. The first
-``core_clk`` flip-flops, ``core_reset_first`` and ``lite_reset_core_first``,
-therefore feed only their next stage. In the lite domain the first flip-flop is
-``lite_reset`` itself, whose next stage is the lite registers, so a late
-resolution can put off the reset of some of them by one ``lite_clk`` edge.
+flip-flops, ``core_reset_first``, ``lite_reset_first`` and
+``lite_reset_core_first``, therefore feed only their next stage.
 
 All core logic and the divider use ``core_reset`` as a synchronous reset, and
 lite registers use ``lite_reset``. The port registers ``fill_ready``,
