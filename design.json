@@ -60,6 +60,7 @@
       "+test=directed",
       "+test=random +seed=1",
       "+test=resets",
+      "+test=reset_edges",
       "+test=phase",
       "+test=registers"
     ]

@@ -40,6 +40,7 @@ module ddu_tb;
   localparam int WRITE_TO_DRAIN = 3;
   localparam int LATENCY_LIMIT  = 40;
   localparam int RESET_SETTLE   = 4;
+  localparam int EDGE_WINDOW    = 12;
   localparam int AXI_TIMEOUT    = 600;
   localparam int STALL_TIMEOUT  = 3000;
   localparam int POLL_COUNT     = 11;
@@ -262,6 +263,17 @@ module ddu_tb;
   bit          phase_started;
   logic        phase_last;
   int          phase_offset;
+
+  // port samples just after edges 0 to EDGE_WINDOW of one reset port change
+  logic [EDGE_WINDOW:0] seen_fill_ready;
+  logic [EDGE_WINDOW:0] seen_fill_taken;
+  logic [EDGE_WINDOW:0] seen_drain_valid;
+  logic [EDGE_WINDOW:0] seen_drain_clear;
+  logic [EDGE_WINDOW:0] seen_irq;
+  logic [EDGE_WINDOW:0] seen_phase;
+  logic [4:0]           seen_lite [EDGE_WINDOW + 1];
+  int                   edge_checks;
+  string                edge_misses [$];
 
   // interrupt, each change logged at the first edge that samples it
   logic        irq_last;
@@ -1586,6 +1598,173 @@ module ddu_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Run: reset_edges
+    // ------------------------------------------------------------------
+
+    // Edge 0 is the last rising edge before the port change, which the pin
+    // driver makes a fifth of a period after it.
+    static task sample_edges();
+      int taken;
+      taken = fill_count;
+      for (int n = 0; n <= EDGE_WINDOW; n++) begin
+        if (n > 0) tick();
+        seen_fill_ready[n]  = fill_ready;
+        seen_fill_taken[n]  = fill_count != taken;
+        seen_drain_valid[n] = drain_valid;
+        seen_drain_clear[n] = drain_data == '0;
+        seen_irq[n]         = irq;
+        seen_phase[n]       = lite_phase;
+        seen_lite[n]        = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+        taken               = fill_count;
+      end
+    endtask
+
+    // first edge from which the samples hold the value to the end of the window
+    static function int settle_edge(input logic [EDGE_WINDOW:0] samples, input logic value);
+      int found;
+      found = -1;
+      for (int n = EDGE_WINDOW; n >= 0 && samples[n] === value; n--) found = n;
+      return found;
+    endfunction
+
+    static function int first_edge(input logic [EDGE_WINDOW:0] samples, input logic value);
+      for (int n = 1; n <= EDGE_WINDOW; n++)
+        if (samples[n] === value) return n;
+      return -1;
+    endfunction
+
+    static function logic [EDGE_WINDOW:0] lite_matches(input logic [4:0] value);
+      logic [EDGE_WINDOW:0] equal;
+      for (int n = 0; n <= EDGE_WINDOW; n++) equal[n] = seen_lite[n] === value;
+      return equal;
+    endfunction
+
+    // A miss is listed and the run goes on, so that one run shows every miss.
+    static function void check_edge(input string event_name, input int expected, input int seen);
+      string miss;
+      edge_checks++;
+      if (seen == expected) return;
+      if (seen < 0) miss = $sformatf("%s: %s not seen by edge %0d, expected at edge %0d",
+                                     step, event_name, EDGE_WINDOW, expected);
+      else miss = $sformatf("%s: %s at edge %0d, expected at edge %0d", step, event_name, seen, expected);
+      $display("EDGE MISS %s", miss);
+      edge_misses.push_back(miss);
+    endfunction
+
+    static task lite_reset_in_fill(input logic first_phase);
+      case_t      batch [$];
+      logic [4:0] idle;
+      int         taken;
+      int         lite_edges;
+      int         lite_release;
+
+      step = $sformatf("lite reset in mid-fill, first lite_clk edge at edge %0d", first_phase ? 1 : 2);
+      write_check(IRQ_ENABLE, 32'd1);
+      write_check(CONTROL, 32'd1);
+      pick_cases(batch, 3'd0, 100);
+      start_batch(batch);
+      taken = fill_count;
+      while (fill_count < taken + 40) tick();
+      while (lite_phase !== first_phase) tick();
+      idle = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+      if (!fill_valid || !fill_ready || !irq || idle == 0)
+        fail("bench error: fill stream, irq or AXI4-Lite readies not high before the lite reset");
+
+      // entry
+      assert_lite_reset();
+      sample_edges();
+      check_edge("fill_ready falls", 3, settle_edge(seen_fill_ready, 1'b0));
+      check_edge("irq falls", first_phase ? 4 : 5, settle_edge(seen_irq, 1'b0));
+      check_edge("AXI4-Lite handshake outputs cleared", 3, settle_edge(lite_matches(5'd0), 1'b1));
+
+      // release, L at the third lite_clk edge
+      release_lite_reset();
+      sample_edges();
+      lite_edges   = 0;
+      lite_release = -1;
+      for (int n = 1; n <= EDGE_WINDOW && lite_release < 0; n++) begin
+        if (seen_phase[n - 1]) lite_edges++;
+        if (lite_edges == 3) lite_release = n;
+      end
+      if (lite_release < 0) fail("bench error: no third lite_clk edge after the lite reset release");
+      check_edge("fill_ready rises (L + 1)", lite_release + 1, first_edge(seen_fill_ready, 1'b1));
+      check_edge("AXI4-Lite handshake outputs restored (L + 2)", lite_release + 2,
+                 first_edge(lite_matches(idle), 1'b1));
+
+      wait_idle();
+      check_flags_and_clear();
+    endtask
+
+    static task core_reset_in_batch();
+      case_t      batch [$];
+      logic [4:0] idle;
+
+      step = "core reset with a batch in flight";
+      write_check(IRQ_ENABLE, 32'd1);
+      write_check(CONTROL, 32'd1);
+      read_check(IRQ_STATUS, 32'd1);
+      drain_policy = READY_LOW;
+      pick_cases(batch, 3'd0, 24);
+      batch[0] = typed_case(DEC_ONE, DEC_THREE, DEC_THIRD, FLAG_INEXACT);
+      start_batch(batch);
+      wait_fill_empty();
+      while (!drain_valid) tick();
+      while (!lite_phase) tick();
+      idle = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+      if (!fill_ready || !irq || drain_data == '0 || idle == 0)
+        fail("bench error: fill_ready, irq, drain_data or AXI4-Lite readies not set before the core reset");
+
+      // entry, lite_phase high again just after edge 2
+      assert_core_reset();
+      sample_edges();
+      check_edge("fill_ready falls", 3, settle_edge(seen_fill_ready, 1'b0));
+      check_edge("drain_valid falls", 3, settle_edge(seen_drain_valid, 1'b0));
+      check_edge("irq falls", 3, settle_edge(seen_irq, 1'b0));
+      check_edge("lite_phase falls", 3, settle_edge(seen_phase, 1'b0));
+      check_edge("AXI4-Lite handshake outputs cleared", 4, settle_edge(lite_matches(5'd0), 1'b1));
+      check_edge("drain_data cleared", 4, settle_edge(seen_drain_clear, 1'b1));
+
+      // release with a fill beat offered
+      flush_traffic();
+      drain_policy = READY_HIGH;
+      pick_cases(batch, 3'd0, 24);
+      foreach (batch[i]) fill_queue.push_back(batch[i]);
+      repeat (2) tick();
+      release_core_reset();
+      sample_edges();
+      check_edge("fill_ready rises", 5, first_edge(seen_fill_ready, 1'b1));
+      check_edge("lite_phase rises", 5, first_edge(seen_phase, 1'b1));
+      check_edge("first fill beat transfers", 6, first_edge(seen_fill_taken, 1'b1));
+      check_edge("AXI4-Lite handshake outputs restored", 8, first_edge(lite_matches(idle), 1'b1));
+
+      wait_idle();
+      check_flags_and_clear();
+      check_done_and_clear();
+    endtask
+
+    static task run_reset_edges();
+      case_t batch [$];
+      load_cases("random.hex");
+      watchdog_limit = cycle + 20000;
+      edge_checks    = 0;
+
+      step = "interrupt raised before the resets";
+      write_check(IRQ_ENABLE, 32'd1);
+      pick_cases(batch, 3'd0, 4);
+      start_batch(batch);
+      wait_idle();
+      read_check(IRQ_STATUS, 32'd1);
+
+      lite_reset_in_fill(1'b1);
+      lite_reset_in_fill(1'b0);
+      core_reset_in_batch();
+      if (edge_misses.size() > 0)
+        fail($sformatf("%0d of %0d reset edges missed, first %s", edge_misses.size(), edge_checks, edge_misses[0]));
+      else
+        $display("%0d reset edges checked", edge_checks);
+    endtask
+
+    // ------------------------------------------------------------------
     // Run: registers
     // ------------------------------------------------------------------
 
@@ -2128,7 +2307,8 @@ module ddu_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
     source_names.push_back("typed-in");
-    if (!(test_name inside {"workload", "latency", "classes", "directed", "random", "resets", "phase", "registers"}))
+    if (!(test_name inside {"workload", "latency", "classes", "directed", "random", "resets", "reset_edges", "phase",
+                            "registers"}))
       fail({"unknown test ", test_name});
 
     bench::power_up(0);
@@ -2138,14 +2318,15 @@ module ddu_tb;
     bench::write_check(CONTROL, 32'd1);
 
     case (test_name)
-      "workload":  bench::run_workload();
-      "latency":   bench::run_latency();
-      "classes":   bench::run_file("classes.hex", BATCH_BY_MODE);
-      "directed":  bench::run_file("directed.hex", BATCH_SINGLE);
-      "random":    bench::run_random();
-      "resets":    bench::run_resets();
-      "phase":     bench::run_phase();
-      default:     bench::run_registers();
+      "workload":    bench::run_workload();
+      "latency":     bench::run_latency();
+      "classes":     bench::run_file("classes.hex", BATCH_BY_MODE);
+      "directed":    bench::run_file("directed.hex", BATCH_SINGLE);
+      "random":      bench::run_random();
+      "resets":      bench::run_resets();
+      "reset_edges": bench::run_reset_edges();
+      "phase":       bench::run_phase();
+      default:       bench::run_registers();
     endcase
     bench::finish_run();
   end

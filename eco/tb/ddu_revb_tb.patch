@@ -18,7 +18,7 @@
  
    // ----------------------------------------------------------------------
    // Timing and limits
-@@ -66,6 +71,15 @@
+@@ -67,6 +72,15 @@
    localparam logic [63:0] DEC_SIX   = 64'h31C0_0000_0000_0006;
    localparam logic [63:0] DEC_THIRD = 64'h2FCB_D7A6_2540_5555;
  
@@ -34,7 +34,7 @@
    // ----------------------------------------------------------------------
    // Types
    // ----------------------------------------------------------------------
-@@ -75,7 +89,7 @@
+@@ -76,7 +90,7 @@
      logic [63:0] divisor;
      logic [2:0]  mode;
      logic [63:0] result;
@@ -43,7 +43,7 @@
      logic [3:0]  source;
      logic [15:0] index;
    } case_t;
-@@ -209,7 +223,7 @@
+@@ -210,7 +224,7 @@
    int          last_drain_edge;
    int          last_fill_edge;
    int          last_progress_edge;
@@ -52,7 +52,7 @@
    bit          latency_run;
    int          latency_max;
    bit          drain_stalled;
-@@ -350,7 +364,7 @@
+@@ -362,7 +376,7 @@
      int    line;
      int    seen;
      string text;
@@ -61,7 +61,7 @@
      line   = 0;
      seen   = 0;
      while (handle != 0 && !$feof(handle) && seen < index) begin
-@@ -714,7 +728,7 @@
+@@ -726,7 +740,7 @@
      fill_queue.delete();
      pending.delete();
      fill_flush     = 1;
@@ -70,7 +70,7 @@
    endfunction
  
    // ----------------------------------------------------------------------
-@@ -744,7 +758,7 @@
+@@ -756,7 +770,7 @@
    // ----------------------------------------------------------------------
  
    function automatic case_t typed_case(input logic [63:0] dividend, input logic [63:0] divisor,
@@ -79,7 +79,7 @@
      case_t item;
      item.dividend = dividend;
      item.divisor  = divisor;
-@@ -792,29 +806,29 @@
+@@ -804,29 +818,29 @@
        int handle;
        int first;
        case_t item;
@@ -117,7 +117,7 @@
      endtask
  
      // Tables as the specification defines them, checked against the image files
-@@ -1115,7 +1129,7 @@
+@@ -1127,7 +1141,7 @@
      endtask
  
      static task pick_cases(output case_t batch [$], input logic [2:0] mode, input int count,
@@ -126,7 +126,7 @@
        int scanned;
        case_t item;
        batch.delete();
-@@ -1133,10 +1147,10 @@
+@@ -1145,10 +1159,10 @@
      static task check_flags_and_clear(input string detail = "");
        logic [31:0] value;
        read_value(FLAGS, value);
@@ -139,7 +139,7 @@
      endtask
  
      static task check_done_and_clear();
-@@ -1257,9 +1271,9 @@
+@@ -1269,9 +1283,9 @@
          batch.push_back(cases[i]);
          start_batch(batch);
          wait_idle();
@@ -151,7 +151,7 @@
        end
        latency_run = 0;
        $display("FIGURE latency_cycles %0d", latency_max);
-@@ -1303,8 +1317,8 @@
+@@ -1315,8 +1329,8 @@
        case_t batch [$];
        case_t exact [2];
        case_t inexact;
@@ -162,7 +162,7 @@
        inexact  = typed_case(DEC_ONE, DEC_THREE, DEC_THIRD, FLAG_INEXACT);
        if (mode_shadow != 0) write_check(ROUNDING_MODE, 32'd0);
        for (int length = 1; length <= 3; length++) begin
-@@ -1319,10 +1333,10 @@
+@@ -1331,10 +1345,10 @@
              repeat (offset) tick();
              foreach (batch[i]) fill_queue.push_back(batch[i]);
              wait_idle();
@@ -176,7 +176,7 @@
            end
          end
        end
-@@ -1353,7 +1367,7 @@
+@@ -1365,7 +1379,7 @@
          release_lite_reset();
        end
        wait_lite_edge();
@@ -185,7 +185,7 @@
      endtask
  
      static task run_phase();
-@@ -1392,8 +1406,8 @@
+@@ -1404,8 +1418,8 @@
        int          r_index;
        int          drained;
        logic [31:0] value;
@@ -196,7 +196,7 @@
  
        load_cases("random.hex");
        watchdog_limit = cycle + 60000;
-@@ -1407,7 +1421,7 @@
+@@ -1419,7 +1433,7 @@
        start_batch(batch);
        wait_idle();
        if (expected_flags == 0) fail("bench error: no flag raised before the core reset");
@@ -205,7 +205,7 @@
        read_check(IRQ_STATUS, 32'd1);
  
        pick_cases(batch, 3'd2, 24);
-@@ -1488,7 +1502,7 @@
+@@ -1500,7 +1514,7 @@
        for (int i = 0; i < 20; i++) fill_queue.push_back(batch[i]);
        while (fill_queue.size() > 0 || drain_count < drained + 45) tick();
        read_value(FLAGS, value);
@@ -214,7 +214,7 @@
        read_check(IRQ_STATUS, 32'd1);
        write_check(TABLE_HOLD, 32'h1234_5678);
        tick();
-@@ -1519,7 +1533,7 @@
+@@ -1531,7 +1545,7 @@
        foreach (pending[i]) allowed = allowed | pending[i].item.flags;
        foreach (fill_queue[i]) allowed = allowed | fill_queue[i].flags;
        read_value(FLAGS, value);
@@ -223,7 +223,7 @@
          fail($sformatf("FLAGS read %h after the lite reset, %h before", value, flags_before));
        spot_check_tables();
  
-@@ -1811,8 +1825,7 @@
+@@ -1990,8 +2004,7 @@
      // edge. The bit must therefore read set exactly when the result is written
      // after the commit edge. With irq enabled the pin must also rise one edge
      // after every set and fall one edge after every clear.
@@ -233,7 +233,7 @@
        logic [31:0] value;
        logic [31:0] expected;
        int          hits [SWEEP_FIRST:SWEEP_LAST];
-@@ -1835,18 +1848,17 @@
+@@ -2014,18 +2027,17 @@
        name    = address == FLAGS ? "FLAGS" : "IRQ_STATUS";
        on_pin  = address == IRQ_STATUS;
        step    = $sformatf("%s clear swept across its set", name);
@@ -254,7 +254,7 @@
  
        // Six fill phases cover both lite phases and all three context slots.
        foreach (hits[i]) hits[i] = 0;
-@@ -1858,7 +1870,7 @@
+@@ -2037,7 +2049,7 @@
            wait_lite_edge();
            repeat (phase) tick();
            rises = irq_rises;
@@ -263,7 +263,7 @@
            wait_fill_empty();
            fill_edge = last_fill_edge;
            while (cycle < fill_edge + delay) tick();
-@@ -1901,7 +1913,7 @@
+@@ -2080,7 +2092,7 @@
  
            write_check(FLAGS, 32'h3F);
            write_check(IRQ_STATUS, 32'd1);
@@ -272,7 +272,7 @@
          end
        end
        write_check(IRQ_ENABLE, 32'd0);
-@@ -1917,14 +1929,14 @@
+@@ -2096,14 +2108,14 @@
  
      static task flag_rules();
        case_t       batch [$];
@@ -290,7 +290,7 @@
          int raising [$];
          raising = cases.find_first_index(item) with (item.flags[b]);
          if (raising.size() == 0) fail($sformatf("no vector raises flag %0d", b));
-@@ -1934,15 +1946,15 @@
+@@ -2113,15 +2125,15 @@
        end
        wait_idle();
        all_flags = expected_flags;
@@ -311,7 +311,7 @@
  
        step = "IRQ_STATUS, IRQ_ENABLE and irq";
        read_check(IRQ_STATUS, 32'd1);
-@@ -1976,12 +1988,12 @@
+@@ -2155,12 +2167,12 @@
        write_check(IRQ_STATUS, 32'd1);
        write_check(IRQ_ENABLE, 32'd0);
        read_value(FLAGS, value);
@@ -328,7 +328,7 @@
      endtask
  
      static task run_registers();
-@@ -2056,6 +2068,8 @@
+@@ -2235,6 +2247,8 @@
        check_tables();
      endtask
  
@@ -337,7 +337,7 @@
    endclass
  
    // ----------------------------------------------------------------------
-@@ -2088,7 +2102,7 @@
+@@ -2267,7 +2281,7 @@
      last_drain_edge     = 0;
      last_fill_edge      = 0;
      last_progress_edge  = 0;
@@ -346,22 +346,21 @@
      latency_run         = 0;
      latency_max         = 0;
      drain_stalled       = 0;
-@@ -2128,7 +2142,8 @@
-     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+@@ -2308,7 +2322,7 @@
      prng_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
      source_names.push_back("typed-in");
--    if (!(test_name inside {"workload", "latency", "classes", "directed", "random", "resets", "phase", "registers"}))
-+    if (!(test_name inside {"workload", "latency", "classes", "directed", "random", "resets", "phase", "registers",
-+                            "changes", "clamped"}))
+     if (!(test_name inside {"workload", "latency", "classes", "directed", "random", "resets", "reset_edges", "phase",
+-                            "registers"}))
++                            "registers", "changes", "clamped"}))
        fail({"unknown test ", test_name});
  
      bench::power_up(0);
-@@ -2145,6 +2160,8 @@
-       "random":    bench::run_random();
-       "resets":    bench::run_resets();
-       "phase":     bench::run_phase();
-+      "changes":   bench::run_file("changes.hex", BATCH_SINGLE);
-+      "clamped":   bench::run_clamped();
-       default:     bench::run_registers();
+@@ -2326,6 +2340,8 @@
+       "resets":      bench::run_resets();
+       "reset_edges": bench::run_reset_edges();
+       "phase":       bench::run_phase();
++      "changes":     bench::run_file("changes.hex", BATCH_SINGLE);
++      "clamped":     bench::run_clamped();
+       default:       bench::run_registers();
      endcase
      bench::finish_run();
