@@ -1674,20 +1674,20 @@ module ddu_tb;
       assert_lite_reset();
       sample_edges();
       check_edge("fill_ready falls", 3, settle_edge(seen_fill_ready, 1'b0));
-      check_edge("irq falls", first_phase ? 4 : 5, settle_edge(seen_irq, 1'b0));
+      check_edge("irq falls", first_phase ? 6 : 7, settle_edge(seen_irq, 1'b0));
       check_edge("AXI4-Lite handshake outputs cleared", 3, settle_edge(lite_matches(5'd0), 1'b1));
 
-      // release, L at the third lite_clk edge
+      // release, L at the fourth lite_clk edge
       release_lite_reset();
       sample_edges();
       lite_edges   = 0;
       lite_release = -1;
       for (int n = 1; n <= EDGE_WINDOW && lite_release < 0; n++) begin
         if (seen_phase[n - 1]) lite_edges++;
-        if (lite_edges == 3) lite_release = n;
+        if (lite_edges == 4) lite_release = n;
       end
-      if (lite_release < 0) fail("bench error: no third lite_clk edge after the lite reset release");
-      check_edge("fill_ready rises (L + 1)", lite_release + 1, first_edge(seen_fill_ready, 1'b1));
+      if (lite_release < 0) fail("bench error: no fourth lite_clk edge after the lite reset release");
+      check_edge("fill_ready rises (L - 1)", lite_release - 1, first_edge(seen_fill_ready, 1'b1));
       check_edge("AXI4-Lite handshake outputs restored (L + 2)", lite_release + 2,
                  first_edge(lite_matches(idle), 1'b1));
 
