@@ -57,17 +57,6 @@ proc match_one {objects pattern} {
   return [lindex $found 0]
 }
 
-# Output of an inverter that reads a net
-proc inverted {net} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
-      return [pin_net $inst Y]
-    }
-  }
-  error "revb_eco: [$net getName] has no inverter"
-}
-
 # A net and the nets that buffers repeat it on
 proc buffered {net} {
   set nets [list $net]
@@ -80,6 +69,19 @@ proc buffered {net} {
     }
   }
   return $nets
+}
+
+# Output of an inverter that reads a net or a copy of it that buffers repeat
+proc inverted {net} {
+  foreach copy [buffered $net] {
+    foreach iterm [$copy getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} {
+        return [pin_net $inst Y]
+      }
+    }
+  }
+  error "revb_eco: [$net getName] has no inverter"
 }
 
 proc driver {net} {
