@@ -258,7 +258,18 @@ GDS. Three changes followed, each with its reason:
   after the elaboration test's lint of the whole block failed in CI.
 
 Run `release-4` took the RTL of `accd65d`, which is the RTL of `4e79fd8`
-with that part-select, to GDS. No RTL change followed.
+with that part-select, to GDS. One change followed:
+
+- `04d14d8` and `ef89a2b`: reset stages. The first flip-flop behind each
+  asynchronously asserted synchronizer output fed port registers
+  (`fill_ready`, `drain_valid`, `irq`, `lite_phase`) or every lite register,
+  so a metastable first stage could reach them. Each first stage now feeds
+  only its next stage: the core reset has three `core_clk` stages, the port
+  registers taking the second, `fill_ready` takes the lite reset from
+  `lite_reset_core`, and the lite registers take theirs from a second
+  `lite_clk` stage. Every reset event at the ports comes one or more edges
+  later (interface specification, section 9.1), which the bench run
+  `reset_edges` checks edge by edge.
 
 ## Known weaknesses
 
@@ -300,9 +311,11 @@ with that part-select, to GDS. No RTL change followed.
 - The flow places every pin from a list, so a change of the design's ports
   stops the flow until `make outline-lists` writes new lists.
 - `eco/revb_eco.tcl` finds the revision-B taps by the structure of the
-  netlist around them. On the database of run `x2` it stopped on a gate
-  without the inverter that it expects (`revb_eco: _0732_ has no
-  inverter`), so a flow change that moves repair can stop it.
+  netlist around them. It looks for a flop's inverted output behind the
+  buffers that repeat the flop's own output, since repair had put three
+  buffers ahead of the core reset's inverter on the database of run
+  `release-10`. A netlist that drops that inverter, or the reserved-mode
+  decode's form, still stops it.
 - The AXI4-Lite port budgets count from `lite_clk`'s arrival, which is later
   than `core_clk`'s. A master clocked at the `core_clk` arrival must hold its
   outputs about 20 ps past its edge at FF (integration notes, section 2.4).
