@@ -12,12 +12,75 @@ the three constant tables. The block is one flat level, `ddu`, in ASAP7 at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is revision A's final database of run `release-7` without its
+The picture is revision A's final database of run `release-10` without its
 fill and tap cells: the operand store's eight macros in the south, the result
 store's four in the south-east corner, the three tables in the north band,
 and the standard cells of the datapath between them.
 
-## Release 2.0, the 900 MHz grade (not yet signed off)
+## Release 1.2, reset stages
+
+Release 1.2 mends the reset crossings. The first flip-flop behind each
+asynchronously asserted synchronizer output fed port registers or every
+lite register, so a metastable first stage could reach a port. Each first
+stage now feeds only its next stage (specification, section 11.3), and every
+reset event at the ports comes later by one or more edges (interface
+specification, section 9.1). The bench run `reset_edges` checks 20 of these
+edges exactly. It failed on the previous RTL with 18 misses and passes on
+this one. The interface specification also states six behaviours that the
+unit has always had: `drain_data` during a core reset entry, the AXI4-Lite
+data outputs after a core reset, the rate of batches of one and two pairs,
+the halves taken behind a stopped drain, when a table write is judged
+against STATUS.BUSY, and when a read pending at a core reset completes.
+
+The layout is new, built by the flow of the 900 MHz grade (below) from the
+RTL of commit `ef89a2b`. Run `release-10` took it through `make final` in a
+clean clone of `ef89a2b`, and then through `make signoff` after a pull to
+commit `153e071`, which changes the bench, the documents and revision B's
+ECO script and no input of the flow (`make signoff` 1 h 20 min, status 0).
+All four sign-offs ended in `SIGNOFF PASS`: `signoff/ddu.toml` and
+`signoff/ddu_revb.toml` at 800 MHz, and `signoff/ddu_900.toml` and
+`signoff/ddu_900_revb.toml` at 900 MHz, on the same two databases, with
+every own check of both revisions passing. The record is
+`runs/2026-12-24-release-10.rst`.
+
+The table gives revision A unless it says otherwise. Timing, power and IR
+come from `signoff`, cells and area from `flow/cell_table.py`, and the
+clocks from `flow/check_clocks.tcl` (SS, extracted, from the `clk` pin).
+
+| Figure | Release 1.1 (`04c877f`, `release-7`) | Release 1.2 (`ef89a2b` and `153e071`, `release-10`) | Aim |
+|---|---|---|---|
+| Sign-off at 800 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
+| Sign-off at 900 MHz, A and B | not run | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
+| Setup in `func` at SS, 800 / 900 MHz | +9.7 / not run | +147.5 / +8.5 ps | +5 ps |
+| Hold at FF, `func` / `shift` | +6.3 / +4.1 ps | +4.5 / +3.9 ps | 0 ps |
+| Rate, latency (bench and gate simulation) | 10.000, 37 cycles | 10.000, 37 | 10, 40 at most |
+| `core_clk` latest sink, skew | 271.6, 57.6 ps | 287.6, 78.6 ps | 330, 60 ps at most |
+| `lite_clk` latest sink, skew | 337.8, 40.9 ps | 338.9, 49.8 ps | 400, 60 ps at most |
+| Cells, cell area | 63,494, 8,178.4 um2 | 66,389, 8,418.9 um2 | 8,300 um2 (release 1.1), 9,000 um2 (900 MHz grade) |
+| Hold buffers | 1,208 (86.4 um2) | 1,670 (117.2 um2) | 1,500 at most |
+| Synthesized area, start utilization | 16,711.6 um2, 54.09% | 16,671.7 um2, 53.96% | 54 +/- 1% |
+| SLVT share | 2.65% | 4.68% | 28% at most |
+| Power at the workload, 800 / 900 MHz | 80.18 mW | 81.78 / 91.69 mW | reported |
+| Static IR drop, worst rail, 800 / 900 MHz | 0.94% | 0.65% / 0.73% | 2.5% at most |
+| Spare cells, reach | 2.52%, 26.9 um | 2.50%, 26.9 um | 2 to 3%, 30 um |
+| Revision B spares | 4 gates, `spare_24_sdfhx1_l_1` | 4 gates, `spare_24_sdfhx1_l_1`, base layers identical | 30 gates, 1 flop |
+| Outline, pins, macros | | identical to release 1.1 (349 pins, 15 macros) | identical |
+
+Release 1.2 is signed off at 800 MHz, for both revisions. Against the aims
+that release 1.1 set itself, which no sign-off limit judges, three figures
+miss:
+
+- `core_clk` skew is 78.6 ps, within the 80 ps limit but 18.6 ps over the
+  specification's aim of 20 ps under it (`signoff/pending`). The latest
+  sinks are the dividend macros of operand banks 0 and 1, from the placement
+  that the new netlist gave under unchanged tree settings. Revision B's added
+  sink moved neither end.
+- Hold buffers are 1,670, over the 1,500 of release 1.1. 331 of them came
+  from the ECO stage, 162 of those on scan inputs.
+- Cell area is 8,418.9 um2, over release 1.1's 8,300 um2 and within the
+  9,000 um2 of the 900 MHz grade, whose flow built it.
+
+## Release 2.0, the 900 MHz grade (not released)
 
 Release 2.0 closes the same block at 900 MHz (`core_clk` 1.111 ns,
 `lite_clk` 2.222 ns at SS) in release 1.1's outline, pins and macros, with
@@ -47,17 +110,14 @@ What changed against release 1.1, with the runs that called for it:
 - The ECO routes of both revisions retry a stop on a pin without access
   point (`flow/eco_route.tcl`).
 
-Status: run `release-8`, one `make signoff` in a clean clone of commit
-`5475372`, signed off revision A at both grades on one database
-(`SIGNOFF PASS ddu` and `SIGNOFF PASS ddu_900`, 28 checks each, every own
-check of revision A passing). Its revision B was not built: the metal-only
-route stopped beside the clock trunk, which that flow's ECO stage had kept
-on its double-spacing rule. The flow on main (commit `dd1c442`) takes the
-rule off again before the ECO route, as release 1.1 did. No clean-clone
-`make signoff` of that flow has run yet, so release 2.0 is not signed off,
-and release 1.1 (commit `04c877f`, run `release-7`) remains the signed-off
-release of both revisions at 800 MHz. The record is
-`runs/2026-12-23-release-8.rst`.
+Status: run `release-8` (commit `5475372`) signed off revision A at both
+grades and did not build revision B; the flow on main (commit `dd1c442`)
+takes the trunk's rule off again before the ECO route, as release 1.1 did.
+Run `release-10` of release 1.2 (above) used that flow and passed all four
+sign-offs, with setup +8.5 ps at 900 MHz. The grade is not released: work
+on it is paused, and release 1.2 misses two of its aims, the `core_clk` skew
+20 ps under its limit and 1,500 hold buffers at most. The
+table below is run `release-8`'s, from `runs/2026-12-23-release-8.rst`.
 
 ### Against release 1.1
 
@@ -86,23 +146,20 @@ the `clk` pin, without derates).
 
 ### Open items
 
-- Revision B is not signed off on the grade's layout at either grade (see
-  the status above), and the flow of commit `dd1c442` has not been taken
-  through a clean-clone `make signoff`.
-- `core_clk`'s skew is 60.6 ps, 0.6 ps over the aim of 20 ps under its
-  limit. Four kept copies of `operand_b`, one for each group of eight Booth
-  rows, took it to 51.5 ps in run `x3`, with setup at 900 MHz from +12.5 to
-  +24.1 ps and 226 um2 less cell area; that RTL change is not in this
-  release.
+- `core_clk` skew (78.6 ps in `release-10`, 60.6 ps in `release-8`) and the
+  hold buffers (1,670 in `release-10`) miss the grade's aims. Four kept
+  copies of `operand_b`, one for each group of eight Booth rows, took the
+  skew to 51.5 ps in run `x3`, with setup at 900 MHz from +12.5 to +24.1 ps
+  and 226 um2 less cell area; that RTL change is in no release.
 - The clock trunk's non-default rule does not survive the ECO stage. Two
   ways of keeping it have failed: with the rule kept, the ECO route left
   1,130 violations (`release-5`); with the trunk routed again beside the
   changed nets, revision A routed clean but revision B's route stopped
   beside the trunk and left 338 spacing violations (`release-8`).
-- The standard-cell count is 29% above the statement of work's estimate, as
-  in release 1.1.
+- The standard-cell count is above the statement of work's estimate, as in
+  release 1.1.
 - Two of `signoff`'s checks rest on samples, as it reports (`rtl` on 12
-  compare points, `drc` on 69 of 345 windows).
+  compare points, `drc` on a sample of windows).
 
 ## Release 1.1
 
@@ -319,9 +376,14 @@ with that part-select, to GDS. One change followed:
 - The AXI4-Lite port budgets count from `lite_clk`'s arrival, which is later
   than `core_clk`'s. A master clocked at the `core_clk` arrival must hold its
   outputs about 20 ps past its edge at FF (integration notes, section 2.4).
-- Hold inside the block at FF has 6.3 ps in `func` and 4.1 ps in `shift`. A
-  top that times the block flat, with its own parasitics at the pins, should
-  check these paths again.
+- Hold at FF has 4.5 ps in `func` and 3.9 ps in `shift` (`release-10`), on
+  the input `scan_in[9]`, which lost 53 ps from the tree stage to the
+  extracted database. A top that times the block flat, with its own
+  parasitics at the pins, should check these paths again.
+- The bench changes each reset port at one point of the core cycle, a fifth
+  of a period after an edge, so the events that come one edge later when a
+  port changes too close to an edge are not simulated. Metastability itself
+  is not simulated.
 - Revision B's scan shift simulation and four-state run have no fault run of
   their own. The same scripts fail on revision A's faulted inputs.
 - Revision B's `[frozen]` exception names the spare flop of this placement of
