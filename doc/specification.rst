@@ -99,9 +99,10 @@ corner, stage 1 takes about 670 ps and stage 2 about 620 ps, against a
 required time of 1,196 ps.
 
 The 900 MHz grade keeps the three stages and three contexts. In run
-``release-8`` (commit ``5475372``) the worst setup path at 1.111 ns runs
-from ``operand_a[30]`` into the carry-save register with 12.5 ps to spare,
-and stage 1 holds the eight worst endpoints. The 22,702 cells of stage 1
+``release-10`` (release 1.2) the worst setup path at 1.111 ns runs from
+``operand_b[52]`` into the carry-save register with 8.5 ps to spare. In run
+``release-8`` (commit ``5475372``) it ran from ``operand_a[30]`` with
+12.5 ps, and stage 1 held the eight worst endpoints. The 22,702 cells of stage 1
 are placed west of the operand registers and the carry-save register, so
 every operand bit crosses about 70 um of the north band and back
 (``runs/2026-12-23-release-8.rst``).
@@ -193,7 +194,11 @@ The 900 MHz layout of run ``release-8`` (commit ``5475372``) holds 65,742
 cells on 8,359.7 um2: 1,255 hold buffers, 6,373 other repair buffers, 836
 clock cells, 4,795 flip-flops, 50,960 logic cells and 1,523 spare cells.
 Synthesis to LVT alone gives 62,095 cells. SLVT takes 5.86% of the final
-cells, where timing repair needed it.
+cells, where timing repair needed it. Release 1.2 (run ``release-10``), the
+same flow on the RTL with the reset stages, holds 66,389 cells on
+8,418.9 um2: 1,670 hold buffers, 6,619 other repair buffers, 834 clock
+cells, 4,797 flip-flops, 50,946 logic cells and 1,523 spare cells, with
+4.68% SLVT.
 
 
 2. Operand decode and classes
@@ -1220,7 +1225,8 @@ cell and the 5% late derate for the integration notes.
 
 The layout must leave at least 20 ps below each insertion and skew limit,
 because revision B connects a spare flip-flop to an existing leaf and so adds
-a sink to it.
+a sink to it. Release 1.2 (run ``release-10``) misses this on ``core_clk``
+skew, at 78.6 ps against the 80 ps limit.
 
 The clock pins of the fifteen macros are balanced with the registers, not on a
 separate macro tree. The tree is built with the wire parasitics of the layer
