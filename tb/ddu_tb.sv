@@ -1640,6 +1640,11 @@ module ddu_tb;
     endfunction
 
     // A miss is listed and the run goes on, so that one run shows every miss.
+    static function void list_miss(input string miss);
+      $display("EDGE MISS %s", miss);
+      edge_misses.push_back(miss);
+    endfunction
+
     static function void check_edge(input string event_name, input int expected, input int seen);
       string miss;
       edge_checks++;
@@ -1647,8 +1652,7 @@ module ddu_tb;
       if (seen < 0) miss = $sformatf("%s: %s not seen by edge %0d, expected at edge %0d",
                                      step, event_name, EDGE_WINDOW, expected);
       else miss = $sformatf("%s: %s at edge %0d, expected at edge %0d", step, event_name, seen, expected);
-      $display("EDGE MISS %s", miss);
-      edge_misses.push_back(miss);
+      list_miss(miss);
     endfunction
 
     static task lite_reset_in_fill(input logic first_phase);
@@ -1675,7 +1679,7 @@ module ddu_tb;
       sample_edges();
       check_edge("fill_ready falls", 3, settle_edge(seen_fill_ready, 1'b0));
       check_edge("irq falls", first_phase ? 6 : 7, settle_edge(seen_irq, 1'b0));
-      check_edge("AXI4-Lite handshake outputs cleared", 3, settle_edge(lite_matches(5'd0), 1'b1));
+      check_edge("AXI4-Lite handshake outputs cleared", 1, settle_edge(lite_matches(5'd0), 1'b1));
 
       // release, L at the fourth lite_clk edge
       release_lite_reset();
@@ -1693,6 +1697,155 @@ module ddu_tb;
 
       wait_idle();
       check_flags_and_clear();
+    endtask
+
+    // Handshake outputs as the master samples them at the coming rising edge
+    static task sample_lite_outputs(output logic [4:0] outputs, output logic lite_edge);
+      @(negedge clk);
+      outputs   = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid};
+      lite_edge = lite_phase;
+    endtask
+
+    // outputs[position] low at every edge from first to last
+    static function void check_low(input string output_name, input logic [4:0] outputs [$], input int position,
+                                   input int first, input int last, input string last_name);
+      int high;
+      int first_high;
+      int last_high;
+      edge_checks++;
+      high = 0;
+      for (int n = first; n <= last; n++)
+        if (outputs[n][position] !== 1'b0) begin
+          if (high == 0) first_high = n;
+          last_high = n;
+          high++;
+        end
+      if (high > 0)
+        list_miss($sformatf("%s: %s high at %0d of edges %0d to %0d (%s), first at edge %0d, last at edge %0d",
+                            step, output_name, high, first, last, last_name, first_high, last_high));
+    endfunction
+
+    // A write and a read are accepted at lite_clk edge N, or the write at
+    // N - 2 with its response still offered, and s_axil_aresetn falls after
+    // edge N + 1. Edges are numbered from the fall as in the interface
+    // specification, section 9.1, so N + 1 is edge 0.
+    static task lite_reset_drops_responses(input string label, input int hold, input bit response_offered);
+      logic [4:0]  seen [$];
+      logic [4:0]  idle;
+      logic [4:0]  outputs;
+      logic        lite_edge;
+      logic [31:0] value;
+      logic [31:0] written;
+      int          accepted;
+      int          fall;
+      int          rise;
+      int          lite_edges;
+      int          lite_release;
+      int          restored;
+      int          aw_index;
+      int          w_index;
+      int          ar_index;
+      int          b_index;
+      int          r_index;
+
+      step = label;
+      write_check(BATCH_LENGTH, 32'd100);
+      bready_policy = READY_LOW;
+      rready_policy = READY_LOW;
+
+      // transfers dropped by the reset
+      aw_requests.push_back('{address: TABLE_HOLD, prot: 3'd0});
+      w_requests.push_back('{data: 32'hD0D0_0001, strobe: 4'hF});
+      if (response_offered) wait_count(w_count, w_count + 1, "the write whose response is dropped");
+      ar_requests.push_back('{address: BATCH_LENGTH, prot: 3'd0});
+      wait_count(ar_count, ar_count + 1, "the read whose response is dropped");
+      accepted = ar_edge_log[$];
+      if (cycle != accepted || aw_edge_log[$] != w_edge_log[$]
+          || aw_edge_log[$] != accepted - (response_offered ? 2 : 0))
+        fail("bench error: write and read not accepted at the planned lite_clk edges");
+      tick();
+      if (s_axil_bvalid !== response_offered || s_axil_rvalid !== 1'b0)
+        fail("bench error: responses at edge N + 1 not as planned");
+
+      // fall after edge N + 1, rise after edge hold
+      fall         = cycle;
+      rise         = -1;
+      lite_edges   = 0;
+      lite_release = -1;
+      written      = 32'h600D_0000 | 32'(hold);
+      assert_lite_reset();
+      seen.delete();
+      seen.push_back({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid});
+      while (lite_release < 0 || cycle - fall < lite_release + 4) begin
+        sample_lite_outputs(outputs, lite_edge);
+        seen.push_back(outputs);
+        tick();
+        if (rise >= 0 && lite_edge) begin
+          lite_edges++;
+          if (lite_edges == 4) lite_release = cycle - fall;
+        end
+        if (cycle - fall == hold) begin
+          release_lite_reset();
+          rise = hold;
+        end
+
+        // new access in the first lite cycle after the restore
+        if (lite_release >= 0 && cycle - fall == lite_release + 2) begin
+          aw_index = aw_count;
+          w_index  = w_count;
+          ar_index = ar_count;
+          b_index  = b_count;
+          r_index  = r_count;
+          aw_requests.push_back('{address: TABLE_HOLD, prot: 3'd0});
+          w_requests.push_back('{data: written, strobe: 4'hF});
+          ar_requests.push_back('{address: BATCH_LENGTH, prot: 3'd0});
+        end
+        if (cycle - fall > 60) fail("bench error: no fourth lite_clk edge after the lite reset release");
+      end
+
+      check_low("s_axil_bvalid", seen, 2, 1, lite_release + 2, "L + 2");
+      check_low("s_axil_rvalid", seen, 0, 1, lite_release + 2, "L + 2");
+
+      // readies high and valids low at L + 3 and L + 4
+      idle     = 5'b11010;
+      restored = -1;
+      for (int n = lite_release + 4; n > 0 && seen[n] === idle; n--) restored = n - 1;
+      edge_checks++;
+      if (restored < 0)
+        list_miss($sformatf("%s: AXI4-Lite handshake outputs not restored by edge %0d, expected at edge %0d (L + 2)",
+                            step, lite_release + 4, lite_release + 2));
+      else if (restored != lite_release + 2)
+        list_miss($sformatf("%s: AXI4-Lite handshake outputs restored at edge %0d, expected at edge %0d (L + 2)",
+                            step, restored, lite_release + 2));
+      check_low("s_axil_bvalid", seen, 2, lite_release + 3, lite_release + 4, "L + 4");
+      check_low("s_axil_rvalid", seen, 0, lite_release + 3, lite_release + 4, "L + 4");
+
+      // new access served
+      wait_count(aw_count, aw_index + 1, "the write address offered after the restore");
+      wait_count(w_count, w_index + 1, "the write data offered after the restore");
+      wait_count(ar_count, ar_index + 1, "the read offered after the restore");
+      edge_checks++;
+      if (aw_edge_log[$] - fall != lite_release + 4 || w_edge_log[$] != aw_edge_log[$]
+          || ar_edge_log[$] != aw_edge_log[$])
+        list_miss($sformatf("%s: new AW, W and AR accepted at edges %0d, %0d and %0d, expected at edge %0d (L + 4)",
+                            step, aw_edge_log[$] - fall, w_edge_log[$] - fall, ar_edge_log[$] - fall,
+                            lite_release + 4));
+      bready_policy = READY_HIGH;
+      rready_policy = READY_HIGH;
+      wait_count(b_count, b_index + 1, "the response to the write after the restore");
+      wait_count(r_count, r_index + 1, "the response to the read after the restore");
+      wait_lite_edges(4);
+      edge_checks++;
+      if (b_count != b_index + 1 || r_count != r_index + 1 || b_log[b_index] !== OKAY
+          || r_log[r_index] !== {OKAY, 32'd512})
+        list_miss($sformatf("%s: %0d B and %0d R after the restore, first %b and %h, expected %b and %h",
+                            step, b_count - b_index, r_count - r_index, b_log[b_index], r_log[r_index],
+                            OKAY, {OKAY, 32'd512}));
+      read_value(TABLE_HOLD, value);
+      edge_checks++;
+      if (value !== written)
+        list_miss($sformatf("%s: TABLE_HOLD read %08h after the write of %08h at edge L + 4",
+                            step, value, written));
     endtask
 
     static task core_reset_in_batch();
@@ -1757,6 +1910,9 @@ module ddu_tb;
 
       lite_reset_in_fill(1'b1);
       lite_reset_in_fill(1'b0);
+      lite_reset_drops_responses("lite reset held after a write and a read accepted at edge N", 8, 1'b0);
+      lite_reset_drops_responses("lite reset with a write response offered and a read accepted at edge N", 8, 1'b1);
+      lite_reset_drops_responses("lite reset released after edge N + 2, write and read accepted at edge N", 1, 1'b0);
       core_reset_in_batch();
       if (edge_misses.size() > 0)
         fail($sformatf("%0d of %0d reset edges missed, first %s", edge_misses.size(), edge_checks, edge_misses[0]));
