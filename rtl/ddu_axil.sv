@@ -137,8 +137,9 @@ module ddu_axil (
   // Handshake flops
   // ----------------------------------------------------------------------
 
-  // These five are cleared asynchronously while either domain is in reset and
-  // reload from the retained state at the first lite edge after the clear.
+  // These five are cleared asynchronously while either domain is in reset,
+  // from the fall of s_axil_aresetn in a lite reset, and reload from the
+  // retained state at the first lite edge after the clear and lite_reset.
   // A channel takes no new request until the response of the last one has
   // been accepted.
   always_ff @(posedge lite_clk or posedge axil_clear) begin

@@ -5,7 +5,9 @@
 // Both synchronizer outputs are asserted asynchronously, so the first
 // flip-flop behind each can go metastable when it samples the assertion.
 // Each first stage feeds its next stage only, and every other register takes
-// the reset from the second stage or later.
+// the reset from the second stage or later. The lite synchronizer's output
+// also reaches the AXI4-Lite handshake flip-flops, but only at their
+// asynchronous clear, through axil_clear.
 
 module ddu_reset_control (
   input  logic clk,
@@ -48,13 +50,18 @@ module ddu_reset_control (
   end
 
   // AXI4-Lite handshake clear
-  // The hold is kept through a lite_tick cycle so that it is released only on
-  // a core edge without a lite edge. A release on a lite edge would be seen
-  // by simulation one lite cycle earlier than by the flops.
+  // lite_reset_sync clears the handshake flip-flops from the fall of
+  // s_axil_aresetn, so that no valid is high at a lite_clk edge of a lite
+  // reset. axil_hold clears them through a core reset and holds the clear
+  // until both domains are out of reset. The hold is kept through a lite_tick
+  // cycle so that it is released only on a core edge without a lite edge. A
+  // release on a lite edge would be seen by simulation one lite cycle earlier
+  // than by the flops. lite_reset_sync falls at a lite_clk edge while
+  // lite_reset_core, and so axil_hold, is still high.
   always_ff @(posedge clk) begin
     axil_hold <= core_reset | lite_reset_core | (axil_hold & lite_tick);
   end
 
-  assign axil_clear = axil_hold & ~test_mode;
+  assign axil_clear = (axil_hold | lite_reset_sync) & ~test_mode;
 
 endmodule
