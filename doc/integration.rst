@@ -354,8 +354,10 @@ the tree, ends no scan chain (section 7), so it is not a port register.
 Each functional domain has its own reset, asserted asynchronously at its port
 and released through a two-stage synchronizer in its own domain. Behind the
 synchronizer the core reset passes three more ``core_clk`` stages and the lite
-reset two more ``lite_clk`` stages, so every event at the ports comes some
-edges after the port changes. The edges are listed in the interface
+reset two more ``lite_clk`` stages, so the events at the ports come some
+edges after the port changes. Only the AXI4-Lite handshake outputs fall with
+``s_axil_aresetn`` itself, cleared asynchronously by the lite synchronizer's
+output. The edges are listed in the interface
 specification, section 9.1. ``clk`` must run while either reset is asserted.
 What a reset of each domain alone does at the ports is summarized below, and
 the full outcome is given in the interface specification, sections 9.2 to
@@ -379,10 +381,11 @@ the full outcome is given in the interface specification, sections 9.2 to
      - The accepted transfer is answered. The master takes the phase again
        from ``lite_phase``, and the fill starts again at half 0.
    * - ``s_axil_aresetn`` alone (lite domain)
-     - The AXI4-Lite handshake outputs are low and accepted transfers are
-       dropped without a response. ``fill_ready`` is low. The control
-       registers take their reset values, so ``irq`` falls. The datapath and
-       the drain go on.
+     - The AXI4-Lite handshake outputs are low from the fall, and no
+       response is given. A transfer accepted before the fall can still take
+       effect at the first ``lite_clk`` edge after it. ``fill_ready`` is
+       low. The control registers take their reset values, so ``irq`` falls.
+       The datapath and the drain go on.
      - FLAGS, IRQ_STATUS, STATUS and the tables. A half being filled keeps
        its length and mode.
      - The control registers hold their reset values, so CONTROL.ENABLE must

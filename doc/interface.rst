@@ -641,8 +641,9 @@ three more ``core_clk`` stages, so the core domain enters and leaves reset on
 ``core_clk`` edges. The port registers take the core reset from the second of
 these stages, one edge before the core logic. The lite synchronizer is followed
 by two ``lite_clk`` stages, and the lite registers take their reset from the
-second. The core domain sees the lite reset through two ``core_clk`` stages
-behind the lite synchronizer.
+second. The lite synchronizer's output also clears the five AXI4-Lite
+handshake outputs directly, as an asynchronous clear. The core domain sees the
+lite reset through two ``core_clk`` stages behind the lite synchronizer.
 
 The events at the ports are listed below. Edge ``n`` is the ``n``-th rising
 edge of ``clk`` after the port changes. An event at edge ``n`` is seen just
@@ -681,10 +682,19 @@ close to an edge.
      - The handshake outputs are restored (second ``lite_clk`` edge after the
        core domain leaves reset).
    * - ``s_axil_aresetn`` falls
+     - fall
+     - The handshake outputs fall a clear-to-output delay after the port,
+       cleared asynchronously by the lite synchronizer's output, so no
+       handshake takes place from edge 1 on, or from edge 2 on when the fall
+       is too close to edge 1.
+   * -
+     - 1 or 2
+     - At the first ``lite_clk`` edge, a transfer accepted before the fall can
+       still be served (section 9.3).
+   * -
      - 3
      - ``fill_ready`` falls, so a fill beat can still transfer at edges 1 to
-       3, or up to edge 4 when the change is too close to an edge. The
-       handshake outputs are cleared, asynchronously by ``axil_hold``.
+       3, or up to edge 4 when the change is too close to an edge.
    * -
      - 5 or 6
      - At the third ``lite_clk`` edge, or the fourth when the fall is too
@@ -767,8 +777,11 @@ given below.
    * - Item
      - Outcome
    * - AXI4-Lite
-     - The handshake outputs are low. Transfers accepted before the reset are
-       dropped without a response.
+     - The handshake outputs are low, and no response is given. A transfer
+       accepted before the reset can still be served at the first
+       ``lite_clk`` edge after the fall, before the lite registers take their
+       reset values: a write takes effect, and a read loads ``s_axil_rdata``
+       and ``s_axil_rresp``.
    * - Registers
      - CONTROL, BATCH_LENGTH, ROUNDING_MODE, IRQ_ENABLE and TABLE_HOLD return
        to their reset values, so ``irq`` falls. FLAGS, IRQ_STATUS and STATUS
@@ -786,8 +799,8 @@ given below.
        given.
 
 A first fill beat accepted before ``fill_ready`` falls latches BATCH_LENGTH and
-ROUNDING_MODE as they were before the reset, because the lite registers take
-their reset at least one edge after ``fill_ready`` falls.
+ROUNDING_MODE as they are at that edge: the values from before the reset, or
+those of a write accepted before it.
 
 9.4 First cycle after a reset
 -----------------------------

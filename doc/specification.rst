@@ -798,14 +798,18 @@ Reset                  Derivation
                        ``lite_reset_core``)
 ``axil_hold``          ``core_clk`` flip-flop of ``core_reset | lite_reset_core``,
                        held through a ``lite_tick`` cycle so that it is released
-                       only on a core edge without a lite edge, forced inactive
-                       in test mode
+                       only on a core edge without a lite edge
+``axil_clear``         ``axil_hold`` or the lite synchronizer output, forced
+                       inactive in test mode, the asynchronous clear of the
+                       AXI4-Lite handshake flip-flops
 =====================  =========================================================
 
 Both synchronizer outputs are asserted asynchronously, so the first flip-flop
 behind each can go metastable when it samples the assertion. The first
 flip-flops, ``core_reset_first``, ``lite_reset_first`` and
-``lite_reset_core_first``, therefore feed only their next stage.
+``lite_reset_core_first``, therefore feed only their next stage. Apart from
+these, the lite synchronizer output reaches only asynchronous clears, through
+``axil_clear``.
 
 All core logic and the divider use ``core_reset`` as a synchronous reset, and
 lite registers use ``lite_reset``. The port registers ``fill_ready``,
@@ -814,7 +818,7 @@ reset from ``core_reset_next``, one edge before ``core_reset`` resets the core
 logic, so no port accepts a transfer while the logic behind it is in reset.
 The five AXI4-Lite handshake output flip-flops (``awready``, ``wready``,
 ``bvalid``, ``arready``, ``rvalid``) also have an asynchronous clear from
-``axil_hold``. They and the synchronizers are the only flip-flops with an
+``axil_clear``. They and the synchronizers are the only flip-flops with an
 asynchronous reset.
 
 A core reset alone holds ``div_q`` at 0, so ``lite_clk`` stops and the lite
@@ -827,8 +831,17 @@ seen by simulation one lite cycle earlier than by the flip-flops, so
 ``axil_hold`` is released only on a core edge without a lite edge, and the
 outputs are restored at the second lite edge after ``core_reset`` falls (three
 core edges). A lite reset alone leaves the divider and the core domain running.
-The core domain sees it as ``lite_reset_core`` and holds ``fill_ready`` low
-while it lasts. What each reset does at the ports is specified in the
+The lite synchronizer output clears the handshake outputs from the fall of
+``s_axil_aresetn``, so no valid is high at a ``lite_clk`` edge of the reset,
+as the AXI protocol asks of a slave. The lite state behind them is clocked
+until ``lite_reset`` clears it, so a transfer accepted before the fall can
+still be served at the first ``lite_clk`` edge after it. The synchronizer
+output falls at a ``lite_clk`` edge while ``axil_hold`` is still high, so the
+clear is released, as in a core reset, only at a core edge without a lite
+edge. The outputs stay low through ``lite_reset`` and are restored at the
+first ``lite_clk`` edge after the lite registers leave reset. The core domain
+sees the lite reset as ``lite_reset_core`` and holds ``fill_ready`` low while
+it lasts. What each reset does at the ports is specified in the
 interface specification.
 
 11.4 Phase output
@@ -1322,8 +1335,8 @@ repair. The chain-end rule above still holds.
 
 In the RTL ``scan_in`` drives nothing and ``scan_out`` is tied low until the
 chains are stitched. In test mode the synchronized resets are held inactive,
-the clock multiplexer selects ``clk``, and the asynchronous clear from
-``axil_hold`` is off. A shift simulation flushes every chain.
+the clock multiplexer selects ``clk``, and the asynchronous clear
+``axil_clear`` is off. A shift simulation flushes every chain.
 
 
 18. Spare cells and revision B

@@ -24,9 +24,9 @@ asynchronously asserted synchronizer output fed port registers or every
 lite register, so a metastable first stage could reach a port. Each first
 stage now feeds only its next stage (specification, section 11.3), and every
 reset event at the ports comes later by one or more edges (interface
-specification, section 9.1). The bench run `reset_edges` checks 20 of these
-edges exactly. It failed on the previous RTL with 18 misses and passes on
-this one. The interface specification also states six behaviours that the
+specification, section 9.1). The bench run `reset_edges` checks these edges
+exactly for a lite reset in mid-fill at both `lite_clk` phases and for a core
+reset with a batch in flight. The interface specification also states six behaviours that the
 unit has always had: `drain_data` during a core reset entry, the AXI4-Lite
 data outputs after a core reset, the rate of batches of one and two pairs,
 the halves taken behind a stopped drain, when a table write is judged
