@@ -1725,11 +1725,12 @@ module ddu_tb;
                             step, output_name, high, first, last, last_name, first_high, last_high));
     endfunction
 
-    // A write and a read are accepted at lite_clk edge N, or the write at
-    // N - 2 with its response still offered, and s_axil_aresetn falls after
-    // edge N + 1. Edges are numbered from the fall as in the interface
+    // A write and a read are accepted at lite_clk edge N, or either at N - 2
+    // with its response still offered, and s_axil_aresetn falls after edge
+    // N + 1. Edges are numbered from the fall as in the interface
     // specification, section 9.1, so N + 1 is edge 0.
-    static task lite_reset_drops_responses(input string label, input int hold, input bit response_offered);
+    static task lite_reset_drops_responses(input string label, input int hold, input bit response_offered,
+                                           input bit read_offered = 1'b0);
       logic [4:0]  seen [$];
       logic [4:0]  idle;
       logic [4:0]  outputs;
@@ -1754,17 +1755,21 @@ module ddu_tb;
       rready_policy = READY_LOW;
 
       // transfers dropped by the reset
+      w_index  = w_count;
+      ar_index = ar_count;
       aw_requests.push_back('{address: TABLE_HOLD, prot: 3'd0});
       w_requests.push_back('{data: 32'hD0D0_0001, strobe: 4'hF});
-      if (response_offered) wait_count(w_count, w_count + 1, "the write whose response is dropped");
-      ar_requests.push_back('{address: BATCH_LENGTH, prot: 3'd0});
-      wait_count(ar_count, ar_count + 1, "the read whose response is dropped");
-      accepted = ar_edge_log[$];
-      if (cycle != accepted || aw_edge_log[$] != w_edge_log[$]
-          || aw_edge_log[$] != accepted - (response_offered ? 2 : 0))
+      if (read_offered) ar_requests.push_back('{address: BATCH_LENGTH, prot: 3'd0});
+      if (response_offered) wait_count(w_count, w_index + 1, "the write whose response is dropped");
+      if (!read_offered) ar_requests.push_back('{address: BATCH_LENGTH, prot: 3'd0});
+      wait_count(ar_count, ar_index + 1, "the read whose response is dropped");
+      if (read_offered) wait_lite_edge();
+      accepted = cycle;
+      if (aw_edge_log[$] != w_edge_log[$] || aw_edge_log[$] != accepted - (response_offered ? 2 : 0)
+          || ar_edge_log[$] != accepted - (read_offered ? 2 : 0))
         fail("bench error: write and read not accepted at the planned lite_clk edges");
       tick();
-      if (s_axil_bvalid !== response_offered || s_axil_rvalid !== 1'b0)
+      if (s_axil_bvalid !== response_offered || s_axil_rvalid !== read_offered)
         fail("bench error: responses at edge N + 1 not as planned");
 
       // fall after edge N + 1, rise after edge hold
@@ -1912,6 +1917,7 @@ module ddu_tb;
       lite_reset_in_fill(1'b0);
       lite_reset_drops_responses("lite reset held after a write and a read accepted at edge N", 8, 1'b0);
       lite_reset_drops_responses("lite reset with a write response offered and a read accepted at edge N", 8, 1'b1);
+      lite_reset_drops_responses("lite reset with write and read responses offered from edge N - 2", 8, 1'b1, 1'b1);
       lite_reset_drops_responses("lite reset released after edge N + 2, write and read accepted at edge N", 1, 1'b0);
       core_reset_in_batch();
       if (edge_misses.size() > 0)
