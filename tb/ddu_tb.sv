@@ -397,9 +397,13 @@ module ddu_tb;
       fail("irq high during a core reset");
     if (lite_reset_active && s_edge >= lite_reset_edge + RESET_SETTLE && fill_ready)
       fail("fill_ready high during a lite reset");
+  endfunction
+
+  function automatic void watch_lite_idle();
     if ((core_reset_active && s_edge >= core_idle_edge) || (lite_reset_active && s_edge >= lite_idle_edge))
-      if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid)
-        fail($sformatf("AXI4-Lite ready or valid high during a %s reset", core_reset_active ? "core" : "lite"));
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 || s_axil_arready !== 1'b0
+          || s_axil_rvalid !== 1'b0)
+        fail($sformatf("AXI4-Lite ready or valid not low during a %s reset", core_reset_active ? "core" : "lite"));
   endfunction
 
   // lite_phase must start a fixed number of cycles after every core reset
@@ -559,6 +563,7 @@ module ddu_tb;
       if (lite_phase) watch_lite();
       watch_irq();
     end
+    watch_lite_idle();
   end
 
   // ----------------------------------------------------------------------
@@ -1015,26 +1020,24 @@ module ddu_tb;
       while ((cycle % 2) != parity) tick();
     endtask
 
-    // The AXI4-Lite handshake flops are cleared by a hold signal that is high
-    // from the start at power-up, so in simulation they clear only at the
-    // first lite edge. Their idle check starts there, not in the core reset.
+    // The lite synchronizer output clears the AXI4-Lite handshake outputs
+    // asynchronously, so their idle check starts at the first edge, ahead of
+    // the other checks.
     static task power_up(input int parity);
       step = "power-up reset";
-      repeat (2) tick();
       core_reset_active = 1;
       lite_reset_active = 1;
+      core_idle_edge    = 1;
+      lite_idle_edge    = 1;
+      repeat (2) tick();
       core_reset_edge   = cycle;
       lite_reset_edge   = cycle;
-      core_idle_edge    = 32'h7FFF_FFFF;
-      lite_idle_edge    = 32'h7FFF_FFFF;
       repeat (6) tick();
       checks_on = 1;
       repeat (4) tick();
       wait_parity(parity);
       release_core_reset();
-      wait_lite_edge();
-      lite_idle_edge = cycle + 1;
-      wait_lite_edges(2);
+      wait_lite_edges(3);
       release_lite_reset();
       wait_lite_edges(2);
     endtask
