@@ -562,8 +562,8 @@ module ddu_tb;
       watch_drain();
       if (lite_phase) watch_lite();
       watch_irq();
+      watch_lite_idle();
     end
-    watch_lite_idle();
   end
 
   // ----------------------------------------------------------------------
@@ -1020,18 +1020,21 @@ module ddu_tb;
       while ((cycle % 2) != parity) tick();
     endtask
 
-    // The lite synchronizer output clears the AXI4-Lite handshake outputs
-    // asynchronously, so their idle check starts at the first edge, ahead of
-    // the other checks.
+    // A netlist started from a random state sets the synchronizers at their
+    // first clock edge, not at time 0, and lite_clk may not run. The idle
+    // check of the AXI4-Lite handshake outputs therefore starts with the
+    // other checks, once the core reset stages have set axil_hold.
     static task power_up(input int parity);
       step = "power-up reset";
       core_reset_active = 1;
       lite_reset_active = 1;
-      core_idle_edge    = 1;
-      lite_idle_edge    = 1;
+      core_idle_edge    = 32'h7FFF_FFFF;
+      lite_idle_edge    = 32'h7FFF_FFFF;
       repeat (2) tick();
       core_reset_edge   = cycle;
       lite_reset_edge   = cycle;
+      core_idle_edge    = cycle + RESET_SETTLE + 2;
+      lite_idle_edge    = core_idle_edge;
       repeat (6) tick();
       checks_on = 1;
       repeat (4) tick();
