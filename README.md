@@ -328,6 +328,17 @@ with that part-select, to GDS. One change followed:
   later (interface specification, section 9.1), which the bench run
   `reset_edges` checks edge by edge.
 
+Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
+
+- `ca964d7`: lite reset valids. The five AXI4-Lite handshake flip-flops took
+  the lite reset at the third `lite_clk` edge after `s_axil_aresetn` fell,
+  so a response to a transfer accepted before the fall could be offered at
+  the first and second `lite_clk` edges of the reset. The lite
+  synchronizer's output now clears them asynchronously (`axil_clear`,
+  specification, section 11.3), so they are low from the fall. The bench run
+  `reset_edges` checks both valids low at every edge of the reset with
+  responses dropped, offered or not at the fall.
+
 ## Known weaknesses
 
 - Mutant survivors with no port-visible effect: an inverted clock on one
