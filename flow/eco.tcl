@@ -8,7 +8,8 @@
 # with the shift-mode flow constraints, for hold alone: in shift mode the lite
 # registers are clocked through the clock mux's bypass, not the divider, so
 # paths from them into core registers lose the margin that they have in the
-# functional mode, and no earlier stage times them.
+# functional mode, and no earlier stage times them. ECO_MODE fast runs a last
+# pass for hold alone, with the fast corner alone loaded (below).
 source [file join $::env(SCRIPTS_DIR) util.tcl]
 set_thread_count $::env(NUM_CORES)
 define_corners {*}$::env(CORNERS)
@@ -18,14 +19,24 @@ foreach corner $::env(CORNERS) {
 }
 set ::eco_mode func
 if {[info exists ::env(ECO_MODE)]} { set ::eco_mode $::env(ECO_MODE) }
-if {$::eco_mode ni {func shift}} { error "eco.tcl: unknown ECO_MODE $::eco_mode" }
+if {$::eco_mode ni {func shift fast}} { error "eco.tcl: unknown ECO_MODE $::eco_mode" }
 
 read_db  $::env(ECO_INPUT_ODB)
+# The port delays count from the register clock pin nearest the mean arrival
+# over the loaded corners. With both corners loaded, that need not be the pin
+# nearest the fast corner's mean, which sign-off takes at FF. In run
+# release-11 the func and shift passes left the paths from fill_data[59] and
+# fill_data[48] at 5 ps or more, and sign-off read -0.6 ps on them. The fast
+# pass loads the fast corner alone, so it chooses the pin as sign-off does.
 if {$::eco_mode eq "func"} {
   read_sdc $::env(ECO_INPUT_SDC)
-} else {
+} elseif {$::eco_mode eq "shift"} {
   set ::clock_tree_built 1
   source $::env(FLOW_SHIFT_SDC_FILE)
+} else {
+  if {$::env(CORNERS) ne "fast"} { error "eco.tcl: ECO_MODE fast needs CORNERS fast" }
+  set ::clock_tree_built 1
+  source $::env(TREE_SDC_FILE)
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
