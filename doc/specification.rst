@@ -1286,7 +1286,11 @@ stage after routing, which times extracted parasitics, to 5 ps. The ECO stage
 repairs hold in shift mode as well. There the lite registers are clocked
 through the multiplexer's bypass rather than the divider, so their paths into
 core registers have less hold margin than in the functional mode, which the
-stages before routing time.
+stages before routing time. A last pass repairs hold with the fast corner
+alone loaded. The port delays count from the register clock pin nearest the
+mean arrival over the loaded corners, and sign-off times the fast corner
+alone, so with both corners loaded a port path can read a few ps more hold
+slack in the flow than at sign-off.
 
 
 17. Design for test

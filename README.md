@@ -240,7 +240,8 @@ flow variant `base`) and then runs the ECO stage, `flow/eco.tcl`: with
 parasitics extracted from the routes, it repairs slew, setup and hold with
 small margins, places the new and resized cells, routes only the changed nets
 again and refills. A second pass, with parasitics extracted again, repairs
-hold alone with the shift-mode constraints, and skips the router when it
+hold alone with the shift-mode constraints, and a third repairs hold with the
+fast corner alone loaded, as sign-off times it. Each skips the router when it
 changes nothing. The flow's final report and GDS steps then run on its
 result, in the flow variant `base-eco`, which is the database that `signoff`
 and the own checks judge.
