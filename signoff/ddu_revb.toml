@@ -24,8 +24,8 @@ gds   = "build/flow/results/asap7/ddu/$variant-revb/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/ddu/$variant-eco/6_final.odb"
 keep   = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_24_sdfhx1_l_1"]
-reason = "revision B is a metal-only change of revision A, and the spare flip-flop spare_24_sdfhx1_l_1 that holds its clamped flag joins the nearest ungated core_clk leaf"
+except = ["spare_24_sdfhx1_l_0"]
+reason = "revision B is a metal-only change of revision A, and the spare flip-flop spare_24_sdfhx1_l_0 that holds its clamped flag joins the nearest ungated core_clk leaf"
 
 # ----------------------------------------------------------------------
 # Modes
