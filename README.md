@@ -12,10 +12,73 @@ the three constant tables. The block is one flat level, `ddu`, in ASAP7 at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is revision A's final database of run `release-10` without its
+The picture is revision A's final database of run `release-11` without its
 fill and tap cells: the operand store's eight macros in the south, the result
 store's four in the south-east corner, the three tables in the north band,
 and the standard cells of the datapath between them.
+
+## Release 1.3, lite reset valids
+
+Release 1.3 clears the AXI4-Lite handshake outputs from the fall of
+`s_axil_aresetn`. The lite synchronizer's output clears the five handshake
+flip-flops asynchronously (`axil_clear`, specification, section 11.3), so
+`s_axil_bvalid` and `s_axil_rvalid` are low at every `lite_clk` edge of a
+lite reset, as the AXI protocol asks of a slave (interface specification,
+sections 9.1 and 9.3). The bench run `reset_edges` checks both valids low at
+every edge from the fall until the handshakes return, with a write and a
+read accepted before the fall, with responses offered and not taken, and
+with a reset of one core cycle, and then a new write and read.
+
+The layout is new. Run `release-11` took the RTL of commit `ca964d7`
+through `make final` in a clean clone, and then through `make signoff`
+after a pull to commit `e79c07a`, whose ECO stage has a third pass that
+repairs hold with the fast corner alone, as sign-off times it. Revision B's
+two sign-offs were run by hand after commit `86b79b8`, which names this
+placement's spare flip-flop in their `[frozen]` exception. All four
+sign-offs ended in `SIGNOFF PASS`: `signoff/ddu.toml` and
+`signoff/ddu_revb.toml` at 800 MHz, and `signoff/ddu_900.toml` and
+`signoff/ddu_900_revb.toml` at 900 MHz, on the same two databases, with
+every own check of both revisions passing. The record is
+`runs/2026-12-24-release-11.rst`.
+
+The table gives revision A unless it says otherwise. Timing, power and IR
+come from `signoff`, cells and area from `flow/cell_table.py`, and the
+clocks from `flow/check_clocks.tcl` (SS, extracted, from the `clk` pin).
+
+| Figure | Release 1.2 (`ef89a2b` and `153e071`, `release-10`) | Release 1.3 (`ca964d7`, `e79c07a` and `86b79b8`, `release-11`) | Aim |
+|---|---|---|---|
+| Sign-off at 800 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
+| Sign-off at 900 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
+| Setup in `func` at SS, 800 / 900 MHz | +147.5 / +8.5 ps | +147.8 / +8.8 ps | +5 ps |
+| Hold at FF, `func` / `shift` | +4.5 / +3.9 ps | +4.7 / +4.5 ps | 0 ps |
+| Rate, latency (bench and gate simulation) | 10.000, 37 cycles | 10.000, 37 | 10, 40 at most |
+| `core_clk` latest sink, skew | 287.6, 78.6 ps | 281.2, 72.0 ps | 330, 60 ps at most |
+| `lite_clk` latest sink, skew | 338.9, 49.8 ps | 318.0, 24.5 ps | 400, 60 ps at most |
+| Cells, cell area | 66,389, 8,418.9 um2 | 65,850, 8,371.6 um2 | 8,300 um2 (release 1.1), 9,000 um2 (900 MHz grade) |
+| Hold buffers | 1,670 (117.2 um2) | 1,297 (94.5 um2) | 1,500 at most |
+| Synthesized area, start utilization | 16,671.7 um2, 53.96% | 16,673.1 um2, 53.97% | 54 +/- 1% |
+| SLVT share | 4.68% | 4.02% | 28% at most |
+| Power at the workload, 800 / 900 MHz | 81.78 / 91.69 mW | 81.40 / 91.27 mW | reported |
+| Static IR drop, worst rail, 800 / 900 MHz | 0.65% / 0.73% | 0.72% / 0.81% | 2.5% at most |
+| Spare cells, reach | 2.50%, 26.9 um | 2.51%, 26.8 um | 2 to 3%, 30 um |
+| Revision B spares | 4 gates, `spare_24_sdfhx1_l_1`, base layers identical | 4 gates, `spare_24_sdfhx1_l_0`, base layers identical | 30 gates, 1 flop |
+| Outline, pins, macros | identical to release 1.1 (349 pins, 15 macros) | identical to release 1.1 (349 pins, 15 macros) | identical |
+
+Release 1.3 is signed off at 800 MHz, for both revisions. Against the aims
+that release 1.1 set itself, which no sign-off limit judges, these figures
+miss:
+
+- `core_clk` skew is 72.0 ps, within the 80 ps limit but 12.0 ps over the
+  specification's aim of 20 ps under it (`signoff/pending`). The latest
+  sink is the dividend macro of operand bank 2 (281.2 ps), and the earliest
+  leaves are at 209.2 ps, from the placement that the new netlist gave under
+  unchanged tree settings.
+- Cell area is 8,371.6 um2, over release 1.1's 8,300 um2 and within the
+  9,000 um2 of the 900 MHz grade, whose flow built it.
+
+The hold buffers, 1,297, are within release 1.1's aim of 1,500 again
+(release 1.2: 1,670). 1,191 stood after the tree stage, and global route
+and the ECO stage's three passes added the rest.
 
 ## Release 1.2, reset stages
 
@@ -24,61 +87,17 @@ asynchronously asserted synchronizer output fed port registers or every
 lite register, so a metastable first stage could reach a port. Each first
 stage now feeds only its next stage (specification, section 11.3), and every
 reset event at the ports comes later by one or more edges (interface
-specification, section 9.1). The bench run `reset_edges` checks these edges
-exactly for a lite reset in mid-fill at both `lite_clk` phases and for a core
-reset with a batch in flight. The interface specification also states six behaviours that the
-unit has always had: `drain_data` during a core reset entry, the AXI4-Lite
-data outputs after a core reset, the rate of batches of one and two pairs,
-the halves taken behind a stopped drain, when a table write is judged
-against STATUS.BUSY, and when a read pending at a core reset completes.
-
-The layout is new, built by the flow of the 900 MHz grade (below) from the
-RTL of commit `ef89a2b`. Run `release-10` took it through `make final` in a
-clean clone of `ef89a2b`, and then through `make signoff` after a pull to
-commit `153e071`, which changes the bench, the documents and revision B's
-ECO script and no input of the flow (`make signoff` 1 h 20 min, status 0).
-All four sign-offs ended in `SIGNOFF PASS`: `signoff/ddu.toml` and
-`signoff/ddu_revb.toml` at 800 MHz, and `signoff/ddu_900.toml` and
-`signoff/ddu_900_revb.toml` at 900 MHz, on the same two databases, with
-every own check of both revisions passing. The record is
-`runs/2026-12-24-release-10.rst`.
-
-The table gives revision A unless it says otherwise. Timing, power and IR
-come from `signoff`, cells and area from `flow/cell_table.py`, and the
-clocks from `flow/check_clocks.tcl` (SS, extracted, from the `clk` pin).
-
-| Figure | Release 1.1 (`04c877f`, `release-7`) | Release 1.2 (`ef89a2b` and `153e071`, `release-10`) | Aim |
-|---|---|---|---|
-| Sign-off at 800 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
-| Sign-off at 900 MHz, A and B | not run | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
-| Setup in `func` at SS, 800 / 900 MHz | +9.7 / not run | +147.5 / +8.5 ps | +5 ps |
-| Hold at FF, `func` / `shift` | +6.3 / +4.1 ps | +4.5 / +3.9 ps | 0 ps |
-| Rate, latency (bench and gate simulation) | 10.000, 37 cycles | 10.000, 37 | 10, 40 at most |
-| `core_clk` latest sink, skew | 271.6, 57.6 ps | 287.6, 78.6 ps | 330, 60 ps at most |
-| `lite_clk` latest sink, skew | 337.8, 40.9 ps | 338.9, 49.8 ps | 400, 60 ps at most |
-| Cells, cell area | 63,494, 8,178.4 um2 | 66,389, 8,418.9 um2 | 8,300 um2 (release 1.1), 9,000 um2 (900 MHz grade) |
-| Hold buffers | 1,208 (86.4 um2) | 1,670 (117.2 um2) | 1,500 at most |
-| Synthesized area, start utilization | 16,711.6 um2, 54.09% | 16,671.7 um2, 53.96% | 54 +/- 1% |
-| SLVT share | 2.65% | 4.68% | 28% at most |
-| Power at the workload, 800 / 900 MHz | 80.18 mW | 81.78 / 91.69 mW | reported |
-| Static IR drop, worst rail, 800 / 900 MHz | 0.94% | 0.65% / 0.73% | 2.5% at most |
-| Spare cells, reach | 2.52%, 26.9 um | 2.50%, 26.9 um | 2 to 3%, 30 um |
-| Revision B spares | 4 gates, `spare_24_sdfhx1_l_1` | 4 gates, `spare_24_sdfhx1_l_1`, base layers identical | 30 gates, 1 flop |
-| Outline, pins, macros | | identical to release 1.1 (349 pins, 15 macros) | identical |
-
-Release 1.2 is signed off at 800 MHz, for both revisions. Against the aims
-that release 1.1 set itself, which no sign-off limit judges, three figures
-miss:
-
-- `core_clk` skew is 78.6 ps, within the 80 ps limit but 18.6 ps over the
-  specification's aim of 20 ps under it (`signoff/pending`). The latest
-  sinks are the dividend macros of operand banks 0 and 1, from the placement
-  that the new netlist gave under unchanged tree settings. Revision B's added
-  sink moved neither end.
-- Hold buffers are 1,670, over the 1,500 of release 1.1. 331 of them came
-  from the ECO stage, 162 of those on scan inputs.
-- Cell area is 8,418.9 um2, over release 1.1's 8,300 um2 and within the
-  9,000 um2 of the 900 MHz grade, whose flow built it.
+specification, section 9.1). The interface specification also states six
+behaviours that the unit has always had: `drain_data` during a core reset
+entry, the AXI4-Lite data outputs after a core reset, the rate of batches of
+one and two pairs, the halves taken behind a stopped drain, when a table
+write is judged against STATUS.BUSY, and when a read pending at a core reset
+completes. Run `release-10` took the RTL of commit `ef89a2b` through `make
+final` in a clean clone, and then through `make signoff` after a pull to
+commit `153e071`. All four sign-offs ended in `SIGNOFF PASS`. Its record is
+`runs/2026-12-24-release-10.rst`, and the column "Release 1.2" above gives
+its figures. Its `core_clk` skew (78.6 ps), hold buffers (1,670) and cell area
+(8,418.9 um2) missed release 1.1's aims.
 
 ## Release 2.0, the 900 MHz grade (not released)
 
@@ -113,11 +132,11 @@ What changed against release 1.1, with the runs that called for it:
 Status: run `release-8` (commit `5475372`) signed off revision A at both
 grades and did not build revision B; the flow on main (commit `dd1c442`)
 takes the trunk's rule off again before the ECO route, as release 1.1 did.
-Run `release-10` of release 1.2 (above) used that flow and passed all four
-sign-offs, with setup +8.5 ps at 900 MHz. The grade is not released: work
-on it is paused, and release 1.2 misses two of its aims, the `core_clk` skew
-20 ps under its limit and 1,500 hold buffers at most. The
-table below is run `release-8`'s, from `runs/2026-12-23-release-8.rst`.
+Run `release-11` of release 1.3 (above) used that flow, with the ECO
+stage's third pass, and passed all four sign-offs, with setup +8.8 ps at
+900 MHz. The grade is not released: work on it is paused, and release 1.3
+misses one of its aims, the `core_clk` skew 20 ps under its limit. The table below is run `release-8`'s, from
+`runs/2026-12-23-release-8.rst`.
 
 ### Against release 1.1
 
@@ -146,8 +165,9 @@ the `clk` pin, without derates).
 
 ### Open items
 
-- `core_clk` skew (78.6 ps in `release-10`, 60.6 ps in `release-8`) and the
-  hold buffers (1,670 in `release-10`) miss the grade's aims. Four kept
+- `core_clk` skew (72.0 ps in `release-11`, 78.6 ps in `release-10`, 60.6 ps
+  in `release-8`) misses the grade's aim. The hold buffers (1,297 in
+  `release-11`, 1,670 in `release-10`) meet it again. Four kept
   copies of `operand_b`, one for each group of eight Booth rows, took the
   skew to 51.5 ps in run `x3`, with setup at 900 MHz from +12.5 to +24.1 ps
   and 226 um2 less cell area; that RTL change is in no release.
@@ -205,7 +225,7 @@ its log to `build/ci/` and prints one line with its time when it ends,
 followed by the end of its log if it failed. A step that ends without a status
 or a log fails. The output closes with the total wall time and the count of
 steps that passed and failed, and the command fails if any step failed.
-In a clean clone of commit `5252d88` it passed all 9 steps in 11 min 8 s.
+In a clean clone of commit `e79c07a` it passed all 9 steps in 15 min 31 s.
 
 `make signoff` builds everything from a clean checkout. It takes revision A
 to GDS (`make final`), runs the project's own checks on the final database
@@ -338,7 +358,8 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
   synchronizer's output now clears them asynchronously (`axil_clear`,
   specification, section 11.3), so they are low from the fall. The bench run
   `reset_edges` checks both valids low at every edge of the reset with
-  responses dropped, offered or not at the fall.
+  responses dropped, offered or not at the fall. Run `release-11` took it
+  to GDS.
 
 ## Known weaknesses
 
@@ -387,11 +408,18 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
   decode's form, still stops it.
 - The AXI4-Lite port budgets count from `lite_clk`'s arrival, which is later
   than `core_clk`'s. A master clocked at the `core_clk` arrival must hold its
-  outputs about 20 ps past its edge at FF (integration notes, section 2.4).
-- Hold at FF has 4.5 ps in `func` and 3.9 ps in `shift` (`release-10`), on
-  the input `scan_in[9]`, which lost 53 ps from the tree stage to the
-  extracted database. A top that times the block flat, with its own
-  parasitics at the pins, should check these paths again.
+  outputs about 17 ps past its edge at FF (integration notes, section 2.4).
+- Hold at FF has 4.7 ps in `func` and 4.5 ps in `shift` (`release-11`), on
+  the input `fill_data[61]`, whose delay cell the ECO stage's last pass
+  added. A top that times the block flat, with its own parasitics at the
+  pins, should check these paths again.
+- Each ECO pass times the nets of the cells that it adds without
+  parasitics. The last pass left `fill_data[61]` at 5.3 ps by its own
+  reckoning, and sign-off read 4.7 ps. No pass after it checks the result.
+- The port delays count from the register clock pin nearest the mean
+  arrival of the loaded corners, so the flow's stages before the ECO
+  stage's last pass, which load both corners, see port paths a few ps
+  away from sign-off's figure at FF.
 - The bench changes each reset port at one point of the core cycle, a fifth
   of a period after an edge, so the events that come one edge later when a
   port changes too close to an edge are not simulated. Metastability itself
@@ -399,8 +427,10 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
 - Revision B's scan shift simulation and four-state run have no fault run of
   their own. The same scripts fail on revision A's faulted inputs.
 - Revision B's `[frozen]` exception names the spare flop of this placement of
-  revision A. Another placement may need another name, which the ECO script's
-  spare list gives.
+  revision A (`spare_24_sdfhx1_l_0` in `release-11`, `spare_24_sdfhx1_l_1`
+  in `release-10`). Another placement may need another name, which the ECO
+  script's spare list gives, and the sign-off fails `frozen` until the
+  exception follows it.
 - The IR check adds the specification's macro powers to the typical-only
   macro views' own power (61.2 mW on the macros in all), which errs high.
 - The integration notes' insertion delay and skew at TT and FF are measured
