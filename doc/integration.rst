@@ -11,18 +11,18 @@ interface specification, and the design in the specification.
 
 One layout serves two speed grades, 800 MHz (``core_clk`` 1.25 ns) and
 900 MHz (``core_clk`` 1.111 ns), with the same pins, port budgets and cycle
-counts. Release 1.2 holds revisions A and B of the 800 MHz part with the
+counts. Release 1.3 holds revisions A and B of the 800 MHz part with the
 reset stages of the interface specification, section 9.1. It was built by run
-``release-10``: ``make final`` in a clean clone of commit ``ef89a2b``, then,
-with the flow's results reused, ``make signoff`` on commit ``153e071``, which
-changes the bench, the documents and revision B's ECO script but no input of
-the flow. Revision A's final database of that run is signed off at both grades,
-and both sign-offs end SIGNOFF PASS. Revision B, the metal-only respin, was
+``release-11``: ``make final`` in a clean clone of commit ``ca964d7``, then
+``make signoff`` on commit ``e79c07a``, which adds the ECO stage's third hold
+pass, so the ECO stage ran again on the flow's routed database before the own
+checks and the sign-offs. Revision A's final database of that run is signed
+off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the metal-only respin, was
 built by the same run on that database, and its sign-offs at both grades end
 SIGNOFF PASS too (section 8).
 
 Every figure of these notes comes from revision A's final database of
-``release-10`` and its sign-offs, except for those of revision B in section 8.
+``release-11`` and its sign-offs, except for those of revision B in section 8.
 A figure that depends on the clock period is given for each grade. The others
 are the same at both grades and are given once. Each table names its source.
 
@@ -38,14 +38,16 @@ The run that the figures come from is described below.
 ===================  ==============================================================
 Item                 Value
 ===================  ==============================================================
-Run                  ``release-10``, ``make final`` in a clean clone of commit
-                     ``ef89a2b``, then ``make signoff`` on commit ``153e071``
-                     with the flow's results reused
-RTL                  commit ``ef89a2b``, revision A with the taps that revision
-                     B needs and the reset stages (commits ``04d14d8`` and
-                     ``ef89a2b``)
-Flow                 commit ``ef89a2b``, closed at 1,111 ps
-Final database       flow variant ``base-eco`` of ``release-10``, and
+Run                  ``release-11``, ``make final`` in a clean clone of commit
+                     ``ca964d7``, then ``make signoff`` on commit ``e79c07a``,
+                     which ran the ECO stage again
+RTL                  commit ``ca964d7``, revision A with the taps that revision
+                     B needs, the reset stages (commits ``04d14d8`` and
+                     ``ef89a2b``) and the lite reset's clear of the AXI4-Lite
+                     handshake outputs (commit ``ca964d7``)
+Flow                 commit ``ca964d7`` up to the route, ECO stage of commit
+                     ``e79c07a``, closed at 1,111 ps
+Final database       flow variant ``base-eco`` of ``release-11``, and
                      ``base-revb`` for revision B
 Sign-off             ``signoff run --record`` on that database with
                      ``signoff/ddu.toml`` (800 MHz) and ``signoff/ddu_900.toml``
@@ -62,14 +64,17 @@ Corners              SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, the kit's
 Parasitics           one extraction of the routed database, used at every corner
 ===================  ==============================================================
 
-Release 1.2 differs from release 1.1 (run ``release-7``, commit ``04c877f``)
-in the RTL by the reset stages, and in the flow, which is the flow of the
+Release 1.3 differs from release 1.2 (run ``release-10``, commit ``ef89a2b``)
+in the RTL only by the lite reset's asynchronous clear of the AXI4-Lite
+handshake flip-flops, and in the flow only by the ECO stage's third hold pass,
+which times the fast corner alone. Release 1.2 differed from release 1.1 (run
+``release-7``, commit ``04c877f``) by the reset stages and by the flow of the
 900 MHz grade. Synthesis and every stage of the flow close ``core_clk`` at
 1,111 ps. ABC maps to LVT cells alone, and timing repair takes SLVT only where
-the slack needs it, so 4.68% of the cells are SLVT and 3.19% RVT. The pins are placed from a committed list of
-release 1.1's pin positions and the macros at release 1.1's placement, and the
-outline comparison of ``make signoff`` found the die, all 349 pins and the 15
-macros unchanged. The ECO stage takes the double-spacing rule of the clock
+the slack needs it, so 4.02% of the cells are SLVT and 2.63% RVT. The pins
+are placed from a committed list of release 1.1's pin positions and the macros
+at release 1.1's placement, and the outline comparison of ``make signoff``
+found the die, all 349 pins and the 15 macros unchanged. The ECO stage takes the double-spacing rule of the clock
 trunk off before its route, as in release 1.1 (section 2.6). The power grid is
 that of release 1.1. The spare cells are placed by the same script, at the new
 placement (section 8).
@@ -153,15 +158,15 @@ divider flip-flop and the clock multiplexer of the clock entry, which makes
 is listed below. It holds the pins and the wire of the ``clk`` net, the larger
 of the rise and fall figures, without the 8 fF port load of the constraints,
 and the transition at the pin with the constraints' driving cell. It was
-measured on the final database of ``release-10`` by the flow's clock figures
+measured on the final database of ``release-11`` by the flow's clock figures
 script (section 2.2), and it is the same at both grades.
 
 ========  ==========  ===============
 Corner    Load (fF)   Transition (ps)
 ========  ==========  ===============
-SS        4.7         55.8
-TT        5.0         35.9
-FF        5.4         25.8
+SS        5.2         57.4
+TT        5.4         36.9
+FF        5.9         26.5
 ========  ==========  ===============
 
 2.2 Insertion delay and skew
@@ -176,7 +181,7 @@ but its output slew is. Skew is the latest less the earliest arrival. These
 figures are without OCV derates. The last column is the latest arrival with
 the driving cell's delay and the 5% late derate of the constraints.
 
-The figures below were measured on the final database of ``release-10`` by
+The figures below were measured on the final database of ``release-11`` by
 ``flow/clock_figures.tcl``, one corner per session with that corner's
 libraries and the sign-off extraction, in functional mode. They are
 regenerated by running the script once for each corner on sign-off's copy of
@@ -192,24 +197,24 @@ Corner   Clock         Sinks  Earliest  Mean     Latest   Skew    Latest with th
                                                                   driving cell,
                                                                   derated
 =======  ============  =====  ========  =======  =======  ======  ===============
-SS       ``core_clk``  4650   209.0     233.0    287.6    78.6    327.3
-SS       ``lite_clk``  161    289.1     302.2    338.9    49.8    381.1
-TT       ``core_clk``  4650   163.7     184.8    236.5    72.8    264.5
-TT       ``lite_clk``  161    215.5     227.1    259.1    43.7    288.2
-FF       ``core_clk``  4650   140.4     160.9    212.0    71.6    234.1
-FF       ``lite_clk``  161    175.5     186.6    216.4    40.9    238.7
+SS       ``core_clk``  4650   209.2     228.7    281.2    72.0    321.3
+SS       ``lite_clk``  161    293.5     301.4    318.0    24.5    360.0
+TT       ``core_clk``  4650   164.3     180.5    230.8    66.5    259.0
+TT       ``lite_clk``  161    216.5     225.3    238.5    21.9    266.9
+FF       ``core_clk``  4650   141.5     156.1    206.6    65.1    228.7
+FF       ``lite_clk``  161    173.7     184.2    196.8    23.1    218.4
 =======  ============  =====  ========  =======  =======  ======  ===============
 
 All times are in ps. The limits are 350 ps on ``core_clk``, 420 ps on
 ``lite_clk`` and 80 ps of skew, at SS without derates, at both grades. The
-margins are 62.4 ps (``core_clk``) and 81.1 ps (``lite_clk``) on insertion
-delay, and 1.4 ps (``core_clk``) and 30.2 ps (``lite_clk``) on skew. The
+margins are 68.8 ps (``core_clk``) and 102.0 ps (``lite_clk``) on insertion
+delay, and 8.0 ps (``core_clk``) and 55.5 ps (``lite_clk``) on skew. The
 specification, section 16, asks for 20 ps below each limit, because revision B
-adds a sink. The skew of ``core_clk``, 78.6 ps, misses this aim by 18.6 ps and
-lies only 1.4 ps under the limit itself. The other three margins meet the aim.
+adds a sink. The skew of ``core_clk``, 72.0 ps, misses this aim by 12.0 ps and
+lies 8.0 ps under the limit itself. The other three margins meet the aim.
 The clock check passes, because it judges the limits themselves. The latest
 ``core_clk`` sink is an operand SRAM's clock pin
-(``u_operand_store/g_bank[0].u_dividend/u_macro``), and the earliest is a
+(``u_operand_store/g_bank[2].u_dividend/u_macro``), and the earliest is a
 staging register in unpack.
 
 2.3 Reference arrivals and the spine leaf
@@ -217,7 +222,7 @@ staging register in unpack.
 
 The port budgets of section 4 count from the mean clock arrival at the port
 registers, and the constraints take it at the register nearest the mean. The
-mean arrivals that sign-off reports for the final database of ``release-10``,
+mean arrivals that sign-off reports for the final database of ``release-11``,
 with the constraints' driving cell, are listed below. They are the same at
 both grades.
 
@@ -225,9 +230,9 @@ both grades.
 Corner   ``core_clk``  ``lite_clk``  ``lite_clk`` later
                                      by
 =======  ============  ============  ====================
-SS       250.0         319.8         69.8
-TT       194.8         237.6         42.8
-FF       167.3         193.6         26.4
+SS       246.9         319.5         72.7
+TT       191.2         236.4         45.1
+FF       163.2         191.7         28.5
 =======  ============  ============  ====================
 
 All times are in ps and hold the driving cell's delay. The port budgets hold
@@ -247,11 +252,11 @@ from ``lite_clk``'s reference arrival, which lies after ``core_clk``'s by the
 last column of the table in section 2.3. A master clocked at the ``core_clk``
 arrival therefore launches that much earlier than the budgets assume. This is
 taken from the hold margin of the AXI4-Lite inputs, whose worst hold slack at
-FF is 6.8 ps with a minimum input delay of 0 (section 4). The master's
-outputs must therefore not change at the block's pins within 19.6 ps
-(26.4 less 6.8 ps) of its own clock edge at FF. The block's AXI4-Lite outputs
+FF is 11.8 ps with a minimum input delay of 0 (section 4). The master's
+outputs must therefore not change at the block's pins within 16.7 ps
+(28.5 less 11.8 ps) of its own clock edge at FF. The block's AXI4-Lite outputs
 gain the same amount on hold and lose it on setup, where their worst slack at
-SS is 1,242.6 ps at 800 MHz and 964.6 ps at 900 MHz.
+SS is 1,234.4 ps at 800 MHz and 956.4 ps at 900 MHz.
 
 2.5 Scan clock
 --------------
@@ -261,21 +266,22 @@ reaches every chained register through the same tree, with the clock
 multiplexer feeding ``clk`` to the ``lite_clk`` branch. Its insertion delay
 and skew are not specified, and ``scan_clk`` is asynchronous to the
 functional clocks. The mean arrival at the port registers that sign-off
-reports for the final database of ``release-10`` is 249.5 ps at SS, 194.3 ps
-at TT and 166.8 ps at FF. The clock figures script measures the functional
+reports for the final database of ``release-11`` is 246.3 ps at SS, 190.7 ps
+at TT and 162.7 ps at FF. The clock figures script measures the functional
 mode only.
 
 2.6 Clock routing
 -----------------
 
 The clock nets above the leaves, which are the root, the trunk and the input
-nets of the leaf buffers (98 nets in ``release-10``), carry a double-spacing
-rule on M2 to M7 and are routed with it by the full detailed route. The leaf
-nets keep the default rule. The ECO stage takes the rule off the 98 nets
-before its incremental route, and they keep the wires of the full route. The
-final database therefore carries no rule, and the nets that the ECO stage
-routes again (662 in its functional-mode pass and 119 in its shift-mode pass
-in ``release-10``) keep only the default spacing to the trunk. Sign-off's
+nets of the leaf buffers (109 nets in ``release-11``), carry a
+double-spacing rule on M2 to M7 and are routed with it by the full detailed
+route. The leaf nets keep the default rule. The ECO stage takes the rule off
+the 109 nets before its incremental route, and they keep the wires of the full
+route. The final database therefore carries no rule, and the nets that the
+ECO stage routes again (634 in its functional-mode pass, 52 in its shift-mode
+pass and 22 in its fast-corner pass in ``release-11``) keep only the default
+spacing to the trunk. Sign-off's
 routing check holds every net to the LEF's spacing.
 
 
@@ -301,7 +307,7 @@ grades. Every input is driven by a ``BUFx4_ASAP7_75t_R``, every port is loaded
 with 8 fF and the minimum external delay is 0. The slacks are the block's
 worst margins beyond each budget in functional mode, setup at SS at each grade
 and hold at FF, from sign-off's timing of the final database of
-``release-10``. Hold is the same at both grades. ``flow/port_figures.py`` lists
+``release-11``. Hold is the same at both grades. ``flow/port_figures.py`` lists
 them, for every group, mode and corner, from the worst path of each endpoint
 that the sign-off run writes. An output's figure is thus exact. An input's
 figure is the worst over the endpoints whose worst path starts at one of its
@@ -314,15 +320,15 @@ Ports                                             Clock         Dir  External  S
                                                                      (ps)      slack, SS  slack, SS  slack, FF
                                                                                800 MHz    900 MHz
 ================================================  ============  ===  ========  =========  =========  =========
-``fill_valid``, ``fill_data``                     ``core_clk``  in   550       284.9      145.9      6.1
-``drain_ready``                                   ``core_clk``  in   550       339.3      200.3      19.9
-``fill_ready``, ``drain_valid``, ``drain_data``   ``core_clk``  out  600       350.0      211.0      43.1
-``lite_phase``                                    ``core_clk``  out  600       297.6      158.6      138.3
-``irq``                                           ``core_clk``  out  500       529.7      390.7      85.3
-AXI4-Lite inputs                                  ``lite_clk``  in   1,100     925.3      647.3      6.8
-AXI4-Lite outputs                                 ``lite_clk``  out  1,000     1,242.6    964.6      47.5
-``scan_en``, ``scan_in``                          ``core_clk``  in   550       255.6      116.6      4.5
-``scan_out``                                      ``core_clk``  out  600       236.7      97.7       93.3
+``fill_valid``, ``fill_data``                     ``core_clk``  in   550       292.6      153.6      4.7
+``drain_ready``                                   ``core_clk``  in   550       246.6      107.6      26.9
+``fill_ready``, ``drain_valid``, ``drain_data``   ``core_clk``  out  600       389.8      250.8      46.0
+``lite_phase``                                    ``core_clk``  out  600       373.0      234.0      105.0
+``irq``                                           ``core_clk``  out  500       474.3      335.3      103.7
+AXI4-Lite inputs                                  ``lite_clk``  in   1,100     793.8      515.8      11.8
+AXI4-Lite outputs                                 ``lite_clk``  out  1,000     1,234.4    956.4      46.0
+``scan_en``, ``scan_in``                          ``core_clk``  in   550       260.3      121.3      11.1
+``scan_out``                                      ``core_clk``  out  600       295.0      156.0      85.2
 ================================================  ============  ===  ========  =========  =========  =========
 
 ``rst_n`` and ``s_axil_aresetn`` are asynchronous. Each reaches only the clear
@@ -333,10 +339,10 @@ the slacks of these paths at SS are listed below.
 Grade      Port                  Bound (ps)  Slack, SS
                                              (ps)
 =========  ====================  ==========  ==========
-800 MHz    ``rst_n``             1,250       1,100.4
-800 MHz    ``s_axil_aresetn``    2,500       2,440.1
-900 MHz    ``rst_n``             1,111       961.4
-900 MHz    ``s_axil_aresetn``    2,222       2,162.1
+800 MHz    ``rst_n``             1,250       1,114.1
+800 MHz    ``s_axil_aresetn``    2,500       2,438.7
+900 MHz    ``rst_n``             1,111       975.1
+900 MHz    ``s_axil_aresetn``    2,222       2,160.7
 =========  ====================  ==========  ==========
 
 ``test_mode`` is static and has no delay. Sign-off's port skew check holds
@@ -409,7 +415,7 @@ The block's supply pins are its M7 straps, where the processor's grid lands
 from above. There are 20 VDD and 20 VSS straps, each 0.544 um wide and running
 from y = 2.151 um to 145.809 um. The VSS straps lie at x = 3.780 + 10.8 k um
 and the VDD straps at x = 6.484 + 10.8 k um, for k from 0 to 19, as read from
-the final database of ``release-10``. The grid, as the flow's grid script
+the final database of ``release-11``. The grid, as the flow's grid script
 builds it, is listed below.
 
 =======  ===================================  ==========  ==========  ==========
@@ -438,14 +444,14 @@ twelve 256x64 macros and 1.0 mW for each of the three smaller ones at
 800 MHz, 27.0 mW in all, and 2.25 mW and 1.125 mW at 900 MHz, 30.4 mW in all.
 The logic power is taken at the activity of the bench's sustained workload,
 run at each grade's period. The results of sign-off on the final database of
-``release-10`` at TT are listed below.
+``release-11`` at TT are listed below.
 
 =====================================  =================  =================
 Figure                                 800 MHz            900 MHz
 =====================================  =================  =================
-Worst drop, VDD                        4.55 mV (0.65%)    5.11 mV (0.73%)
-Worst drop, VSS                        4.44 mV (0.63%)    4.99 mV (0.71%)
-Power in the check                     81.8 mW            91.7 mW
+Worst drop, VDD                        5.02 mV (0.72%)    5.64 mV (0.81%)
+Worst drop, VSS                        4.97 mV (0.71%)    5.58 mV (0.80%)
+Power in the check                     81.4 mW            91.3 mW
 Of which on the macros                 61.2 mW            68.6 mW
 =====================================  =================  =================
 
@@ -471,48 +477,48 @@ lockup latches do not. The reset synchronizers, the five AXI4-Lite handshake
 flip-flops and the spare flip-flops are not in a chain. Each chain keeps the
 flip-flops and the pin pair of the stitch after placement, and is ordered
 again by clock arrival once the clock tree is built (specification, section
-17). The placement of release 1.2 differs from that of release 1.1, so the
+17). The placement of release 1.3 differs from that of release 1.2, so the
 chains differ too, and test patterns must be made from this release's chain
-list. The chains of the final database of ``release-10`` are listed below, as
+list. The chains of the final database of ``release-11`` are listed below, as
 counted from that list (``scan_chains.txt`` of variant ``base-eco``).
 
 ===============================  ===========  ==============
 Chains                           Flip-flops   Lockup latches
                                  each         each
 ===============================  ===========  ==============
-0 to 7, 9 to 11, 14, 15          299          0
-8                                299          1
-12, 13                           300          1
+0 to 7, 10 to 13, 15             299          0
+8, 14                            300          1
+9                                299          1
 ===============================  ===========  ==============
 
-The chains hold 4,786 flip-flops and 3 lockup latches. Chains 8, 12 and 13
+The chains hold 4,786 flip-flops and 3 lockup latches. Chains 8, 9 and 14
 each hold registers of both clocks, those of one clock first, and one lockup
 latch where the chain passes from ``core_clk`` to ``lite_clk`` or back. Chain
-8 starts with 9 ``lite_clk`` flip-flops, and chains 12 and 13 end with 61 and
-83. The latch is clocked from the leaf of the flip-flop before it. The reset
+9 starts with 11 ``lite_clk`` flip-flops, and chains 8 and 14 end with 56 and
+86. The latch is clocked from the leaf of the flip-flop before it. The reset
 stages behind the synchronizers are chained like other registers. The divider
 flip-flop, clocked from the pin ahead of the tree, sits second to last in
-chain 8, so that a ``core_clk`` flip-flop of the tree drives ``scan_out[8]``.
+chain 9, so that a ``core_clk`` flip-flop of the tree drives ``scan_out[9]``.
 A full shift takes 300 cycles, 3.0 us at 100 MHz. The scan shift simulation
-flushed all 16 chains of the final database of ``release-10``.
+flushed all 16 chains of the final database of ``release-11``.
 
 In shift mode every port has 3.0 ns for inputs and outputs. There the worst
-``scan_in`` slack is 6,477.2 ps for setup at SS and 3.9 ps for hold at FF,
-and the worst ``scan_out`` slack is 6,666.5 ps for setup at SS and 66.9 ps for
+``scan_in`` slack is 6,475.5 ps for setup at SS and 10.9 ps for hold at FF,
+and the worst ``scan_out`` slack is 6,646.0 ps for setup at SS and 66.9 ps for
 hold at FF, at both grades, from sign-off's timing of the final database of
-``release-10`` as listed by ``flow/port_figures.py``. In shift mode the lite
+``release-11`` as listed by ``flow/port_figures.py``. In shift mode the lite
 registers are clocked through the clock multiplexer's bypass, so their paths
 into ``core_clk`` registers have less hold margin than in functional mode.
 The flow's ECO stage therefore repairs hold in shift mode as well. The worst
-such path in shift mode has 7.7 ps at FF (the AXI4-Lite write data register
-into the table write data register). The block's worst hold slack at FF is
-4.5 ps in functional mode and 3.9 ps in shift mode, at both grades, on the
-input path from ``scan_in[9]`` into the first flip-flop of chain 9
-(``u_sequencer/select_b_divisor``), with the minimum input delay of 0. The
-worst path inside the block has 5.6 ps in both modes, from the table write
-register into the write enable of the power table's macro. A top that times
-the block flat, with its own parasitics at the pins, should check these paths
-again in both modes.
+such path in shift mode has 5.0 ps at FF (the AXI4-Lite write data register
+into the table write data register), and it is the worst path inside the
+block in that mode. The block's worst hold slack at FF is 4.7 ps in
+functional mode and 4.5 ps in shift mode, at both grades, on the input path
+from ``fill_data[61]`` into the fill buffer's write register
+(``u_fill/wr_dividend[61]``), with the minimum input delay of 0. The worst
+path inside the block in functional mode has 5.9 ps, the scan input of a
+staging register in unpack. A top that times the block flat, with its own
+parasitics at the pins, should check these paths again in both modes.
 
 
 8. Revision B
@@ -520,7 +526,7 @@ again in both modes.
 
 Revision B is a metal-only respin of revision A. Its differences at the
 boundary are listed below, as planned and as the ECO script of run
-``release-10`` connected them on revision A's final database of the same run.
+``release-11`` connected them on revision A's final database of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -538,59 +544,59 @@ boundary are listed below, as planned and as the ECO script of run
    * - FLAGS bit 5 (CLAMPED)
      - reads 0
      - sticky flag, write-one-to-clear
-   * - Chain of ``scan_in[6]``
-     - 299 flip-flops
-     - 300 flip-flops, the flag added ahead of
-       ``u_sequencer/u_multiplier/sum_row[56]``
+   * - Chain of ``scan_in[9]``
+     - 299 flip-flops and 1 lockup latch
+     - 300 flip-flops and 1 lockup latch, the flag added ahead of
+       ``u_batch/flags[0]``
    * - Clock tree
      - as in section 2
      - one more sink on the ungated ``core_clk`` leaf
-       ``clknet_leaf_27_clk_regs``, no cell changed
+       ``clknet_leaf_4_clk_regs``, no cell changed
    * - Spare cells used
      - none
      - 4 gates and 1 flip-flop of the 30 gates and 1 flip-flop allowed
 
 Revision A holds 35 spare groups with 1,488 spare cells, 93 of each of eight
 types in LVT and in SLVT, and a tie cell in each group. With the tie cells
-they take 210.3 um2, 2.50% of the cell area. All are free in revision A of
-``release-10``, as ``flow/spare_map.tcl`` lists them from its final database.
+they take 210.3 um2, 2.51% of the cell area. All are free in revision A of
+``release-11``, as ``flow/spare_map.tcl`` lists them from its final database.
 The committed map of the groups (``runs/spare_map_a.csv``) and record of the
 spares that revision B uses (``runs/spare_use_b.csv``) are those of release
-1.1. Those of ``release-10`` are written by make into ``build/revb/spares``.
+1.1. Those of ``release-11`` are written by make into ``build/revb/spares``.
 
-The spares that the ECO script connected in ``release-10`` are listed below,
+The spares that the ECO script connected in ``release-11`` are listed below,
 from its log (``5_4_revb.log`` in the flow logs of variant ``base-revb``) and
 the spare list ``revb_spares.txt`` that make keeps beside the results.
 
 ================  =====  ========================  =======================
 Role              Group  Spare                     Cell
 ================  =====  ========================  =======================
-flag              24     ``spare_24_sdfhx1_l_1``   ``SDFHx1_ASAP7_75t_L``
-flag_next         24     ``spare_24_nor2x1_l_1``   ``NOR2x1_ASAP7_75t_L``
+flag              24     ``spare_24_sdfhx1_l_0``   ``SDFHx1_ASAP7_75t_L``
+flag_next         24     ``spare_24_nor2x1_l_0``   ``NOR2x1_ASAP7_75t_L``
 flag_next_n       24     ``spare_24_aoi21x1_l_0``  ``AOI21x1_ASAP7_75t_L``
-flag_hold         24     ``spare_24_nor2x1_l_0``   ``NOR2x1_ASAP7_75t_L``
+flag_hold         24     ``spare_24_nor2x1_l_1``   ``NOR2x1_ASAP7_75t_L``
 clear_window      24     ``spare_24_nor2x1_sl_0``  ``NOR2x1_ASAP7_75t_SL``
 ================  =====  ========================  =======================
 
-The flag flip-flop ``spare_24_sdfhx1_l_1`` is clocked from
-``clknet_leaf_27_clk_regs``, whose driver lies 8.9 um away, and is stitched
-into chain 6 with a detour of 1.2 um. Three pins of existing cells move to
+The flag flip-flop ``spare_24_sdfhx1_l_0`` is clocked from
+``clknet_leaf_4_clk_regs``, whose driver lies 8.0 um away, and is stitched
+into chain 9 with a detour of 10.4 um. Three pins of existing cells move to
 new nets, two of them in the reserved-mode decode, and the script touches 17
 nets in all. Its detailed route ended with no violation.
 
-Revision B's own checks on its final database of ``release-10`` passed, as
+Revision B's own checks on its final database of ``release-11`` passed, as
 listed below from the run's log.
 
 - The XOR of the base layers against revision A found all 17 base layers
   identical.
-- The scan shift simulation flushed all 16 chains in 664 cycles, chain 6 at
+- The scan shift simulation flushed all 16 chains in 664 cycles, chain 9 at
   300 flip-flops.
 - The four-state run passed.
 - The clock check found 4,651 ``core_clk`` sinks with the latest arrival at
-  287.6 ps and 78.6 ps of skew at SS, as in revision A, so the added sink
-  leaves ``core_clk``'s skew 1.4 ps under its limit (section 2.2).
+  281.2 ps and 72.0 ps of skew at SS, as in revision A, so the added sink
+  leaves ``core_clk``'s skew 8.0 ps under its limit (section 2.2).
 - The spare use record found 4 of 30 spare gates and 1 of 1 spare flip-flop
-  used, and 4 other cells with changed pins, the flag's successor in chain 6
+  used, and 4 other cells with changed pins, the flag's successor in chain 9
   among them.
 
 Both sign-offs of revision B end SIGNOFF PASS with 29 checks passed, at
@@ -612,7 +618,7 @@ The views of revision B are written by ``make views VIEWS_REVISION=b`` with
 The SRAM macros have a typical view only, which is read at every corner with
 10% derates. The figures that rest on these views are estimates, and they are
 listed below with the slacks of sign-off's timing of the final database of
-``release-10``, as listed by ``flow/port_figures.py``.
+``release-11``, as listed by ``flow/port_figures.py``.
 
 .. list-table::
    :header-rows: 1
@@ -621,10 +627,10 @@ listed below with the slacks of sign-off's timing of the final database of
    * - Figure
      - Where it rests on the typical-only views
    * - Slack on paths into and out of the macros
-     - The worst such setup slack at SS is 154.7 ps at 800 MHz and 15.7 ps at
+     - The worst such setup slack at SS is 205.9 ps at 800 MHz and 66.9 ps at
        900 MHz, an operand macro's read data into unpack. The worst hold slack
-       at a macro is 5.6 ps at FF at both grades, on the power table macro's
-       write enable input.
+       at a macro is 6.2 ps at FF at both grades, on a result macro's write
+       data input.
    * - The table read in the return cycle
      - 218 ps after the clock edge in the typical view, about 240 ps with the
        derate (specification, section 13.2).
