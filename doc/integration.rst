@@ -17,9 +17,9 @@ reset stages of the interface specification, section 9.1. It was built by run
 ``make signoff`` on commit ``e79c07a``, which adds the ECO stage's third hold
 pass, so the ECO stage ran again on the flow's routed database before the own
 checks and the sign-offs. Revision A's final database of that run is signed
-off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the metal-only respin, was
-built by the same run on that database, and its sign-offs at both grades end
-SIGNOFF PASS too (section 8).
+off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the
+metal-only respin, was built by the same run on that database, and its
+sign-offs at both grades end SIGNOFF PASS too (section 8).
 
 Every figure of these notes comes from revision A's final database of
 ``release-11`` and its sign-offs, except for those of revision B in section 8.
@@ -74,10 +74,10 @@ which times the fast corner alone. Release 1.2 differed from release 1.1 (run
 the slack needs it, so 4.02% of the cells are SLVT and 2.63% RVT. The pins
 are placed from a committed list of release 1.1's pin positions and the macros
 at release 1.1's placement, and the outline comparison of ``make signoff``
-found the die, all 349 pins and the 15 macros unchanged. The ECO stage takes the double-spacing rule of the clock
-trunk off before its route, as in release 1.1 (section 2.6). The power grid is
-that of release 1.1. The spare cells are placed by the same script, at the new
-placement (section 8).
+found the die, all 349 pins and the 15 macros unchanged. The ECO stage takes
+the double-spacing rule of the clock trunk off before its route, as in release
+1.1 (section 2.6). The power grid is that of release 1.1. The spare cells are
+placed by the same script, at the new placement (section 8).
 
 1.2 Views
 ---------
@@ -230,8 +230,8 @@ both grades.
 Corner   ``core_clk``  ``lite_clk``  ``lite_clk`` later
                                      by
 =======  ============  ============  ====================
-SS       246.9         319.5         72.7
-TT       191.2         236.4         45.1
+SS       246.9         319.8         72.9
+TT       191.2         236.5         45.2
 FF       163.2         191.7         28.5
 =======  ============  ============  ====================
 
@@ -281,8 +281,8 @@ the 109 nets before its incremental route, and they keep the wires of the full
 route. The final database therefore carries no rule, and the nets that the
 ECO stage routes again (634 in its functional-mode pass, 52 in its shift-mode
 pass and 22 in its fast-corner pass in ``release-11``) keep only the default
-spacing to the trunk. Sign-off's
-routing check holds every net to the LEF's spacing.
+spacing to the trunk. Sign-off's routing check holds every net to the LEF's
+spacing.
 
 
 3. Phase output
@@ -348,9 +348,9 @@ Grade      Port                  Bound (ps)  Slack, SS
 ``test_mode`` is static and has no delay. Sign-off's port skew check holds
 the registers on port paths near the mean arrival at SS, within 62.5 ps
 (``core_clk``) and 125 ps (``lite_clk``) at 800 MHz and within 55.6 ps and
-111.1 ps at 900 MHz. In ``release-10`` the ``core_clk`` registers lie within
-45.0 ps, 10.6 ps inside the 900 MHz bound, and the ``lite_clk`` registers
-within 12.4 ps. The divider flip-flop, which is clocked from the pin ahead of
+111.1 ps at 900 MHz. In ``release-11`` the ``core_clk`` registers lie within
+39.4 ps, 16.2 ps inside the 900 MHz bound, and the ``lite_clk`` registers
+within 11.1 ps. The divider flip-flop, which is clocked from the pin ahead of
 the tree, ends no scan chain (section 7), so it is not a port register.
 
 
