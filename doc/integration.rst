@@ -18,8 +18,9 @@ reset stages of the interface specification, section 9.1. It was built by run
 pass, so the ECO stage ran again on the flow's routed database before the own
 checks and the sign-offs. Revision A's final database of that run is signed
 off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the
-metal-only respin, was built by the same run on that database, and its
-sign-offs at both grades end SIGNOFF PASS too (section 8).
+metal-only respin, was built by the same run on that database and passed its
+own checks, but its sign-offs at both grades fail the ``frozen`` check, so
+release 1.3 holds no signed-off revision B (section 8).
 
 Every figure of these notes comes from revision A's final database of
 ``release-11`` and its sign-offs, except for those of revision B in section 8.
@@ -53,8 +54,8 @@ Sign-off             ``signoff run --record`` on that database with
                      ``signoff/ddu.toml`` (800 MHz) and ``signoff/ddu_900.toml``
                      (900 MHz), SIGNOFF PASS at each grade with 28 checks
                      passed; revision B (``signoff/ddu_revb.toml``,
-                     ``signoff/ddu_900_revb.toml``) SIGNOFF PASS at each grade
-                     with 29 checks passed
+                     ``signoff/ddu_900_revb.toml``) fails the ``frozen`` check
+                     at each grade
 Layout checks        no router marker; the kit's deck on 69 of the die's 345
                      windows drawn at random found no marker in a judged
                      rule; no open and no short with the GDS's metal and vias
@@ -116,8 +117,9 @@ Grade      Folder      ``core_clk``     ``lite_clk``
 =========  ==========  ===============  ===============
 
 The constraints of a grade must be used with that grade's models. The models of
-the two grades are the same within 0.0001 ps, because a model holds the
-block's delays and its checks against ``clk`` but no clock period and no bound.
+the two grades are the same within 0.0001 ps (views of ``release-10``),
+because a model holds the block's delays and its checks against ``clk`` but no
+clock period and no bound.
 
 Each constraint file stands alone. Its port delays are numbers, taken from the
 budgets of section 4 and the mean clock arrival from the pin at that corner,
@@ -136,9 +138,10 @@ The views have known limits, which are listed below.
   same extraction.
 - The models' clock-tree arcs on ``clk`` cover ``core_clk``. The insertion
   delay of ``lite_clk`` is given in section 2.2.
-- The port slacks of a model differ from sign-off's by up to 25 ps, because
-  the constraints count from the mean arrival without derates, while sign-off
-  counts from a reference register with derates.
+- The port slacks of a model differ from sign-off's by up to 25 ps (views of
+  ``release-10``), because the constraints count from the mean arrival
+  without derates, while sign-off counts from a reference register with
+  derates.
 - The constraints and models are of the functional mode. The shift mode is
   not among the views.
 - The scan chain order is written by the flow into the final variant's results
@@ -599,17 +602,21 @@ listed below from the run's log.
   used, and 4 other cells with changed pins, the flag's successor in chain 9
   among them.
 
-Both sign-offs of revision B end SIGNOFF PASS with 29 checks passed, at
-800 MHz (``signoff/ddu_revb.toml``) and at 900 MHz
-(``signoff/ddu_900_revb.toml``). Their ``frozen`` check found no change to
-the base layers, the placement, the pins, the outline or the clock tree. The
-worst setup slack of revision B at SS is 147.7 ps at 800 MHz and 8.7 ps at
-900 MHz, and its worst hold slack at FF is 3.5 ps at both grades, on the same
-``scan_in[9]`` path as in revision A (section 7).
+The sign-offs of revision B at 800 MHz (``signoff/ddu_revb.toml``) and at
+900 MHz (``signoff/ddu_900_revb.toml``) fail their ``frozen`` check in
+``release-11``. The check found no change to the base layers, the placement,
+the pins, the pin order or the outline, and one change to the clock tree, the
+flag flip-flop ``spare_24_sdfhx1_l_0`` on the buffer of
+``clknet_leaf_4_clk_regs``. The check's exception names
+``spare_24_sdfhx1_l_1``, the flip-flop that the ECO script took on the
+placement of ``release-10``, so it matches no change and the added sink is
+not excepted. Revision B of release 1.3 is therefore not signed off.
 
 The views of revision B are written by ``make views VIEWS_REVISION=b`` with
 ``VIEWS_GRADE=800`` or ``VIEWS_GRADE=900``, into ``build/views/b``. In
-``release-10`` they were written at both grades.
+``release-10`` they were written at both grades. The views of ``release-11``
+are not covered by these notes, and the two figures on the views in section
+1.2 are those of ``release-10``.
 
 
 9. Estimates
