@@ -610,7 +610,11 @@ flag flip-flop ``spare_24_sdfhx1_l_0`` on the buffer of
 ``clknet_leaf_4_clk_regs``. The check's exception names
 ``spare_24_sdfhx1_l_1``, the flip-flop that the ECO script took on the
 placement of ``release-10``, so it matches no change and the added sink is
-not excepted. Revision B of release 1.3 is therefore not signed off.
+not excepted. Revision B of release 1.3 is therefore not signed off. The
+worst setup slack of revision B at SS is 147.9 ps at 800 MHz and 8.9 ps at
+900 MHz, and its worst hold slack at FF is 3.7 ps at both grades, on the same
+``fill_data[61]`` path as in revision A (section 7), from the timing of these
+sign-offs as listed by ``flow/port_figures.py``.
 
 The views of revision B are written by ``make views VIEWS_REVISION=b`` with
 ``VIEWS_GRADE=800`` or ``VIEWS_GRADE=900``, into ``build/views/b``. In
