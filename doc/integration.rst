@@ -23,9 +23,11 @@ own checks, but its sign-offs at both grades fail the ``frozen`` check, so
 release 1.3 holds no signed-off revision B (section 8).
 
 Every figure of these notes comes from revision A's final database of
-``release-11`` and its sign-offs, except for those of revision B in section 8.
-A figure that depends on the clock period is given for each grade. The others
-are the same at both grades and are given once. Each table names its source.
+``release-11`` and its sign-offs, except for those of revision B in section 8
+and two figures on the views in section 1.2, which are still those of
+``release-10``. A figure that depends on the clock period is given for each
+grade. The others are the same at both grades and are given once. Each table
+names its source.
 
 
 1. Sources and views
