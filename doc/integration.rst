@@ -24,10 +24,10 @@ release 1.3 holds no signed-off revision B (section 8).
 
 Every figure of these notes comes from revision A's final database of
 ``release-11`` and its sign-offs, except for those of revision B in section 8
-and two figures on the views in section 1.2, which are still those of
-``release-10``. A figure that depends on the clock period is given for each
-grade. The others are the same at both grades and are given once. Each table
-names its source.
+and the port slack difference of the views in section 1.2, which is still
+that of ``release-10``. A figure that depends on the clock period is given for
+each grade. The others are the same at both grades and are given once. Each
+table names its source.
 
 
 1. Sources and views
@@ -119,8 +119,8 @@ Grade      Folder      ``core_clk``     ``lite_clk``
 =========  ==========  ===============  ===============
 
 The constraints of a grade must be used with that grade's models. The models of
-the two grades are the same within 0.0001 ps (views of ``release-10``),
-because a model holds the block's delays and its checks against ``clk`` but no
+the two grades are the same within 0.0001 ps (views of revision A of
+``release-11``), because a model holds the block's delays and its checks against ``clk`` but no
 clock period and no bound.
 
 Each constraint file stands alone. Its port delays are numbers, taken from the
@@ -620,9 +620,9 @@ sign-offs as listed by ``flow/port_figures.py``.
 
 The views of revision B are written by ``make views VIEWS_REVISION=b`` with
 ``VIEWS_GRADE=800`` or ``VIEWS_GRADE=900``, into ``build/views/b``. In
-``release-10`` they were written at both grades. The views of ``release-11``
-are not covered by these notes, and the two figures on the views in section
-1.2 are those of ``release-10``.
+``release-10`` they were written at both grades. In ``release-11`` the views
+of revision A were written at both grades, and those of revision B, which is
+not signed off, are not covered by these notes.
 
 
 9. Estimates
