@@ -19,8 +19,9 @@ pass, so the ECO stage ran again on the flow's routed database before the own
 checks and the sign-offs. Revision A's final database of that run is signed
 off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the
 metal-only respin, was built by the same run on that database and passed its
-own checks, but its sign-offs at both grades fail the ``frozen`` check, so
-release 1.3 holds no signed-off revision B (section 8).
+own checks. Its sign-offs at both grades end SIGNOFF PASS, run again after
+commit ``86b79b8`` named this placement's spare flip-flop in their ``frozen``
+exception (section 8).
 
 Every figure of these notes comes from revision A's final database of
 ``release-11`` and its sign-offs, except for those of revision B in section 8
@@ -56,8 +57,8 @@ Sign-off             ``signoff run --record`` on that database with
                      ``signoff/ddu.toml`` (800 MHz) and ``signoff/ddu_900.toml``
                      (900 MHz), SIGNOFF PASS at each grade with 28 checks
                      passed; revision B (``signoff/ddu_revb.toml``,
-                     ``signoff/ddu_900_revb.toml``) fails the ``frozen`` check
-                     at each grade
+                     ``signoff/ddu_900_revb.toml``) SIGNOFF PASS at each
+                     grade with 29 checks passed, on commit ``86b79b8``
 Layout checks        no router marker; the kit's deck on 69 of the die's 345
                      windows drawn at random found no marker in a judged
                      rule; no open and no short with the GDS's metal and vias
@@ -605,24 +606,19 @@ listed below from the run's log.
   among them.
 
 The sign-offs of revision B at 800 MHz (``signoff/ddu_revb.toml``) and at
-900 MHz (``signoff/ddu_900_revb.toml``) fail their ``frozen`` check in
-``release-11``. The check found no change to the base layers, the placement,
-the pins, the pin order or the outline, and one change to the clock tree, the
-flag flip-flop ``spare_24_sdfhx1_l_0`` on the buffer of
-``clknet_leaf_4_clk_regs``. The check's exception names
-``spare_24_sdfhx1_l_1``, the flip-flop that the ECO script took on the
-placement of ``release-10``, so it matches no change and the added sink is
-not excepted. Revision B of release 1.3 is therefore not signed off. The
-worst setup slack of revision B at SS is 147.9 ps at 800 MHz and 8.9 ps at
+900 MHz (``signoff/ddu_900_revb.toml``) end SIGNOFF PASS with 29 checks
+passed. Their ``frozen`` check found no change to the base layers, the
+placement, the pins, the pin order or the outline, and one change to the
+clock tree, the flag flip-flop ``spare_24_sdfhx1_l_0`` on the buffer of
+``clknet_leaf_4_clk_regs``, which the exception of both configurations
+names. The worst setup slack of revision B at SS is 147.9 ps at 800 MHz and 8.9 ps at
 900 MHz, and its worst hold slack at FF is 3.7 ps at both grades, on the same
 ``fill_data[61]`` path as in revision A (section 7), from the timing of these
 sign-offs as listed by ``flow/port_figures.py``.
 
 The views of revision B are written by ``make views VIEWS_REVISION=b`` with
 ``VIEWS_GRADE=800`` or ``VIEWS_GRADE=900``, into ``build/views/b``. In
-``release-10`` they were written at both grades. In ``release-11`` the views
-of revision A were written at both grades, and those of revision B, which is
-not signed off, are not covered by these notes.
+``release-11`` they were written at both grades.
 
 
 9. Estimates
