@@ -225,7 +225,7 @@ its log to `build/ci/` and prints one line with its time when it ends,
 followed by the end of its log if it failed. A step that ends without a status
 or a log fails. The output closes with the total wall time and the count of
 steps that passed and failed, and the command fails if any step failed.
-In a clean clone of commit `e79c07a` it passed all 9 steps in 15 min 31 s.
+In a clean clone of commit `b5b5352` it passed all 9 steps in 16 min 8 s.
 
 `make signoff` builds everything from a clean checkout. It takes revision A
 to GDS (`make final`), runs the project's own checks on the final database
