@@ -395,7 +395,8 @@ the full outcome is given in the interface specification, sections 9.2 to
    * - ``s_axil_aresetn`` alone (lite domain)
      - The AXI4-Lite handshake outputs are low from the fall, and no
        response is given. A transfer accepted before the fall can still take
-       effect at the first ``lite_clk`` edge after it. ``fill_ready`` is
+       effect at the first ``lite_clk`` edge after it, or a table entry access
+       at the second. ``fill_ready`` is
        low. The control registers take their reset values, so ``irq`` falls.
        The datapath and the drain go on.
      - FLAGS, IRQ_STATUS, STATUS and the tables. A half being filled keeps

@@ -688,9 +688,10 @@ close to an edge.
        handshake takes place from edge 1 on, or from edge 2 on when the fall
        is too close to edge 1.
    * -
-     - 1 or 2
-     - At the first ``lite_clk`` edge, a transfer accepted before the fall can
-       still be served (section 9.3).
+     - 1 to 4
+     - At the first ``lite_clk`` edge, and for a table entry access also at
+       the second, a transfer accepted before the fall can still be served
+       (section 9.3).
    * -
      - 3
      - ``fill_ready`` falls, so a fill beat can still transfer at edges 1 to
@@ -778,10 +779,11 @@ given below.
      - Outcome
    * - AXI4-Lite
      - The handshake outputs are low, and no response is given. A transfer
-       accepted before the reset can still be served at the first
-       ``lite_clk`` edge after the fall, before the lite registers take their
-       reset values: a write takes effect, and a read loads ``s_axil_rdata``
-       and ``s_axil_rresp``.
+       accepted before the reset can still be served before the lite
+       registers take their reset values, a register access at the first
+       ``lite_clk`` edge after the fall and a table entry access at the first
+       or the second: a write takes effect, and a read loads
+       ``s_axil_rdata`` and ``s_axil_rresp``.
    * - Registers
      - CONTROL, BATCH_LENGTH, ROUNDING_MODE, IRQ_ENABLE and TABLE_HOLD return
        to their reset values, so ``irq`` falls. FLAGS, IRQ_STATUS and STATUS

@@ -835,7 +835,8 @@ The lite synchronizer output clears the handshake outputs from the fall of
 ``s_axil_aresetn``, so no valid is high at a ``lite_clk`` edge of the reset,
 as the AXI protocol asks of a slave. The lite state behind them is clocked
 until ``lite_reset`` clears it, so a transfer accepted before the fall can
-still be served at the first ``lite_clk`` edge after it. The synchronizer
+still be served at the first ``lite_clk`` edge after it, or a table entry
+access at the second. The synchronizer
 output falls at a ``lite_clk`` edge while ``axil_hold`` is still high, so the
 clear is released, as in a core reset, only at a core edge without a lite
 edge. The outputs stay low through ``lite_reset`` and are restored at the
@@ -1238,8 +1239,8 @@ cell and the 5% late derate for the integration notes.
 
 The layout must leave at least 20 ps below each insertion and skew limit,
 because revision B connects a spare flip-flop to an existing leaf and so adds
-a sink to it. Release 1.2 (run ``release-10``) misses this on ``core_clk``
-skew, at 78.6 ps against the 80 ps limit.
+a sink to it. Release 1.3 (run ``release-11``) misses this on ``core_clk``
+skew, at 72.0 ps against the 80 ps limit.
 
 The clock pins of the fifteen macros are balanced with the registers, not on a
 separate macro tree. The tree is built with the wire parasitics of the layer

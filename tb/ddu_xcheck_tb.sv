@@ -86,11 +86,9 @@ module ddu_xcheck_tb;
   // ----------------------------------------------------------------------
 
   // Every output is checked from the release of rst_n, after eight cycles of
-  // reset (the interface asks for four at power-up). The handshake flops take
-  // their first value from the rise of axil_hold out of X during the reset,
-  // which four-state simulation treats as a rising edge of their clear. With
-  // axil_hold starting at 1 they would stay unknown until the first lite_clk
-  // edge after the core domain leaves reset.
+  // reset (the interface asks for four at power-up). The handshake flops are
+  // known from time 0, because the low s_axil_aresetn sets lite_reset_sync
+  // asynchronously, and it holds axil_clear high while axil_hold is still X.
   logic window = 1'b0;
 
   always @(posedge rst_n) begin
