@@ -13,20 +13,21 @@ One layout serves two speed grades, 800 MHz (``core_clk`` 1.25 ns) and
 900 MHz (``core_clk`` 1.111 ns), with the same pins, port budgets and cycle
 counts. Release 1.3 holds revisions A and B of the 800 MHz part with the
 reset stages of the interface specification, section 9.1. It was built by run
-``release-11``: ``make final`` in a clean clone of commit ``ca964d7``, then
-``make signoff`` on commit ``e79c07a``, which adds the ECO stage's third hold
-pass, so the ECO stage ran again on the flow's routed database before the own
-checks and the sign-offs. Revision A's final database of that run is signed
-off at both grades, and both sign-offs end SIGNOFF PASS. Revision B, the
-metal-only respin, was built by the same run on that database and passed its
-own checks. Its sign-offs at both grades end SIGNOFF PASS, run again after
-commit ``86b79b8`` named this placement's spare flip-flop in their ``frozen``
-exception (section 8).
+``release-12``, one ``make signoff`` in a clean clone of commit ``94a8697``,
+which rebuilt every level from the RTL to the GDS of both revisions, ECOs
+included. Revision A's final database of that run is signed off at both
+grades, and both sign-offs end SIGNOFF PASS. Revision B, the metal-only
+respin, was built by the same run on that database, passed its own checks,
+and its sign-offs at both grades end SIGNOFF PASS.
 
-Every figure of these notes comes from revision A's final database of
-``release-11`` and its sign-offs, except for those of revision B in section 8
-and the port slack difference of the views in section 1.2, which is still
-that of ``release-10``. A figure that depends on the clock period is given for
+Run ``release-12`` repeated the earlier run ``release-11`` exactly: the final
+GDS of both revisions are identical by layout comparison, and sign-off's
+recorded figures, its timing reports, the clock check, the spare lists and
+the views' models are identical. Figures below that name ``release-11`` were
+measured on that run's databases and stand for ``release-12``. Every figure
+of these notes comes from revision A's final database and its sign-offs,
+except for those of revision B in section 8 and the port slack difference of
+the views in section 1.2, which is still that of ``release-10``. A figure that depends on the clock period is given for
 each grade. The others are the same at both grades and are given once. Each
 table names its source.
 
@@ -42,23 +43,22 @@ The run that the figures come from is described below.
 ===================  ==============================================================
 Item                 Value
 ===================  ==============================================================
-Run                  ``release-11``, ``make final`` in a clean clone of commit
-                     ``ca964d7``, then ``make signoff`` on commit ``e79c07a``,
-                     which ran the ECO stage again
+Run                  ``release-12``, ``make signoff`` in a clean clone of commit
+                     ``94a8697``; its layout is identical to ``release-11``'s
 RTL                  commit ``ca964d7``, revision A with the taps that revision
                      B needs, the reset stages (commits ``04d14d8`` and
                      ``ef89a2b``) and the lite reset's clear of the AXI4-Lite
                      handshake outputs (commit ``ca964d7``)
-Flow                 commit ``ca964d7`` up to the route, ECO stage of commit
-                     ``e79c07a``, closed at 1,111 ps
-Final database       flow variant ``base-eco`` of ``release-11``, and
+Flow                 commit ``94a8697`` (ECO stage with the third hold pass of
+                     commit ``e79c07a``), closed at 1,111 ps
+Final database       flow variant ``base-eco`` of ``release-12``, and
                      ``base-revb`` for revision B
 Sign-off             ``signoff run --record`` on that database with
                      ``signoff/ddu.toml`` (800 MHz) and ``signoff/ddu_900.toml``
                      (900 MHz), SIGNOFF PASS at each grade with 28 checks
                      passed; revision B (``signoff/ddu_revb.toml``,
                      ``signoff/ddu_900_revb.toml``) SIGNOFF PASS at each
-                     grade with 29 checks passed, on commit ``86b79b8``
+                     grade with 29 checks passed
 Layout checks        no router marker; the kit's deck on 69 of the die's 345
                      windows drawn at random found no marker in a judged
                      rule; no open and no short with the GDS's metal and vias

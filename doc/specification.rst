@@ -1239,7 +1239,7 @@ cell and the 5% late derate for the integration notes.
 
 The layout must leave at least 20 ps below each insertion and skew limit,
 because revision B connects a spare flip-flop to an existing leaf and so adds
-a sink to it. Release 1.3 (run ``release-11``) misses this on ``core_clk``
+a sink to it. Release 1.3 (run ``release-12``) misses this on ``core_clk``
 skew, at 72.0 ps against the 80 ps limit.
 
 The clock pins of the fifteen macros are balanced with the registers, not on a

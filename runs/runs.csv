@@ -31,3 +31,4 @@ x1,730d542,grt at 1111 ps (mapping to LVT and RVT as release 1.1),8.8,0,8.0,0,,8
 x2,730d542+,grt at 1111 ps (mapping to LVT alone),9.4,0,8.0,0,,8350.2,65589,5.7,2026-12-23-grade-x.rst
 release-10,ef89a2b+153e071,make final in a clean clone then make signoff after a pull: four SIGNOFF PASS (release 1.2); setup at 900 MHz (+147.5 ps at 800),8.5,0,3.9,0,0,8418.9,66389,4.68,2026-12-24-release-10.rst
 release-11,ca964d7+e79c07a+86b79b8,make final in a clean clone of ca964d7 then make signoff after a pull to e79c07a (third ECO pass) and revision B sign-offs by hand after 86b79b8: four SIGNOFF PASS (release 1.3); setup at 900 MHz (+147.8 ps at 800),8.8,0,4.5,0,0,8371.6,65850,4.02,2026-12-24-release-11.rst
+release-12,94a8697,make signoff once in a clean clone: four SIGNOFF PASS and every own check passing (release 1.3); layout identical to release-11; setup at 900 MHz (+147.8 ps at 800),8.8,0,4.5,0,0,8371.6,65850,4.02,2026-12-24-release-12.rst

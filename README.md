@@ -12,7 +12,7 @@ the three constant tables. The block is one flat level, `ddu`, in ASAP7 at
 
 ![Routed layout](runs/layout_final.png)
 
-The picture is revision A's final database of run `release-11` without its
+The picture is revision A's final database of run `release-12` without its
 fill and tap cells: the operand store's eight macros in the south, the result
 store's four in the south-east corner, the three tables in the north band,
 and the standard cells of the datapath between them.
@@ -29,23 +29,24 @@ every edge from the fall until the handshakes return, with a write and a
 read accepted before the fall, with responses offered and not taken, and
 with a reset of one core cycle, and then a new write and read.
 
-The layout is new. Run `release-11` took the RTL of commit `ca964d7`
-through `make final` in a clean clone, and then through `make signoff`
-after a pull to commit `e79c07a`, whose ECO stage has a third pass that
-repairs hold with the fast corner alone, as sign-off times it. Revision B's
-two sign-offs were run by hand after commit `86b79b8`, which names this
-placement's spare flip-flop in their `[frozen]` exception. All four
-sign-offs ended in `SIGNOFF PASS`: `signoff/ddu.toml` and
-`signoff/ddu_revb.toml` at 800 MHz, and `signoff/ddu_900.toml` and
-`signoff/ddu_900_revb.toml` at 900 MHz, on the same two databases, with
-every own check of both revisions passing. The record is
-`runs/2026-12-24-release-11.rst`.
+The layout is new, and its ECO stage has a third pass that repairs hold
+with the fast corner alone, as sign-off times it. Run `release-12` is one
+`make signoff` in a clean clone of commit `94a8697`, with an empty
+`build/` and HOME: it rebuilt every level from the RTL to both revisions'
+GDS and ended with status 0. All four sign-offs ended in `SIGNOFF PASS`:
+`signoff/ddu.toml` and `signoff/ddu_revb.toml` at 800 MHz, and
+`signoff/ddu_900.toml` and `signoff/ddu_900_revb.toml` at 900 MHz, on the
+same two databases, with every own check of both revisions passing. Its
+layout is identical to that of the earlier run `release-11`, which was
+reached in steps, and so are its figures. The records are
+`runs/2026-12-24-release-12.rst` and, for the paths, the cell make-up and
+the hold correlation, `runs/2026-12-24-release-11.rst`.
 
 The table gives revision A unless it says otherwise. Timing, power and IR
 come from `signoff`, cells and area from `flow/cell_table.py`, and the
 clocks from `flow/check_clocks.tcl` (SS, extracted, from the `clk` pin).
 
-| Figure | Release 1.2 (`ef89a2b` and `153e071`, `release-10`) | Release 1.3 (`ca964d7`, `e79c07a` and `86b79b8`, `release-11`) | Aim |
+| Figure | Release 1.2 (`ef89a2b` and `153e071`, `release-10`) | Release 1.3 (`94a8697`, `release-12`) | Aim |
 |---|---|---|---|
 | Sign-off at 800 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
 | Sign-off at 900 MHz, A and B | `SIGNOFF PASS`, `SIGNOFF PASS` | `SIGNOFF PASS`, `SIGNOFF PASS` | pass |
@@ -64,7 +65,8 @@ clocks from `flow/check_clocks.tcl` (SS, extracted, from the `clk` pin).
 | Revision B spares | 4 gates, `spare_24_sdfhx1_l_1`, base layers identical | 4 gates, `spare_24_sdfhx1_l_0`, base layers identical | 30 gates, 1 flop |
 | Outline, pins, macros | identical to release 1.1 (349 pins, 15 macros) | identical to release 1.1 (349 pins, 15 macros) | identical |
 
-Release 1.3 is signed off at 800 MHz, for both revisions. Against the aims
+Release 1.3 is signed off at 800 MHz, for both revisions, by run
+`release-12`. Against the aims
 that release 1.1 set itself, which no sign-off limit judges, these figures
 miss:
 
@@ -132,7 +134,7 @@ What changed against release 1.1, with the runs that called for it:
 Status: run `release-8` (commit `5475372`) signed off revision A at both
 grades and did not build revision B; the flow on main (commit `dd1c442`)
 takes the trunk's rule off again before the ECO route, as release 1.1 did.
-Run `release-11` of release 1.3 (above) used that flow, with the ECO
+Run `release-12` of release 1.3 (above) used that flow, with the ECO
 stage's third pass, and passed all four sign-offs, with setup +8.8 ps at
 900 MHz. The grade is not released: work on it is paused, and release 1.3
 misses one of its aims, the `core_clk` skew 20 ps under its limit. The table below is run `release-8`'s, from
@@ -165,9 +167,9 @@ the `clk` pin, without derates).
 
 ### Open items
 
-- `core_clk` skew (72.0 ps in `release-11`, 78.6 ps in `release-10`, 60.6 ps
+- `core_clk` skew (72.0 ps in `release-12`, 78.6 ps in `release-10`, 60.6 ps
   in `release-8`) misses the grade's aim. The hold buffers (1,297 in
-  `release-11`, 1,670 in `release-10`) meet it again. Four kept
+  `release-12`, 1,670 in `release-10`) meet it again. Four kept
   copies of `operand_b`, one for each group of eight Booth rows, took the
   skew to 51.5 ps in run `x3`, with setup at 900 MHz from +12.5 to +24.1 ps
   and 226 um2 less cell area; that RTL change is in no release.
@@ -358,8 +360,8 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
   synchronizer's output now clears them asynchronously (`axil_clear`,
   specification, section 11.3), so they are low from the fall. The bench run
   `reset_edges` checks both valids low at every edge of the reset with
-  responses dropped, offered or not at the fall. Run `release-11` took it
-  to GDS.
+  responses dropped, offered or not at the fall. Run `release-12` took it
+  to GDS, in the same layout as the earlier run `release-11`.
 
 ## Known weaknesses
 
@@ -409,7 +411,7 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
 - The AXI4-Lite port budgets count from `lite_clk`'s arrival, which is later
   than `core_clk`'s. A master clocked at the `core_clk` arrival must hold its
   outputs about 17 ps past its edge at FF (integration notes, section 2.4).
-- Hold at FF has 4.7 ps in `func` and 4.5 ps in `shift` (`release-11`), on
+- Hold at FF has 4.7 ps in `func` and 4.5 ps in `shift` (`release-12`), on
   the input `fill_data[61]`, whose delay cell the ECO stage's last pass
   added. A top that times the block flat, with its own parasitics at the
   pins, should check these paths again.
@@ -427,7 +429,7 @@ Run `release-10` took the RTL of `ef89a2b` to GDS. One change followed:
 - Revision B's scan shift simulation and four-state run have no fault run of
   their own. The same scripts fail on revision A's faulted inputs.
 - Revision B's `[frozen]` exception names the spare flop of this placement of
-  revision A (`spare_24_sdfhx1_l_0` in `release-11`, `spare_24_sdfhx1_l_1`
+  revision A (`spare_24_sdfhx1_l_0` in `release-12`, `spare_24_sdfhx1_l_1`
   in `release-10`). Another placement may need another name, which the ECO
   script's spare list gives, and the sign-off fails `frozen` until the
   exception follows it.
