@@ -37,8 +37,7 @@ GDS and ended with status 0. All four sign-offs ended in `SIGNOFF PASS`:
 `signoff/ddu.toml` and `signoff/ddu_revb.toml` at 800 MHz, and
 `signoff/ddu_900.toml` and `signoff/ddu_900_revb.toml` at 900 MHz, on the
 same two databases, with every own check of both revisions passing. Its
-layout is identical to that of the earlier run `release-11`, which was
-reached in steps, and so are its figures. The records are
+layout and figures are identical to those of run `release-11`. The records are
 `runs/2026-12-24-release-12.rst` and, for the paths, the cell make-up and
 the hold correlation, `runs/2026-12-24-release-11.rst`.
 
@@ -227,7 +226,7 @@ its log to `build/ci/` and prints one line with its time when it ends,
 followed by the end of its log if it failed. A step that ends without a status
 or a log fails. The output closes with the total wall time and the count of
 steps that passed and failed, and the command fails if any step failed.
-In a clean clone of commit `b5b5352` it passed all 9 steps in 16 min 8 s.
+In a clean clone of commit `88e3c14` it passed all 9 steps in 10 min 4 s.
 
 `make signoff` builds everything from a clean checkout. It takes revision A
 to GDS (`make final`), runs the project's own checks on the final database
